@@ -2,11 +2,14 @@
 // The first two stages are the kit's flops with asynchronous reset, which have only an inverted output, so an
 // inverter sits between them. They stay off the scan chains. The two plain flops after them make the output
 // a registered, timed signal, and test mode takes the raw reset around the chain so that scan capture controls it.
+// rst_n_next is the value that rst_n takes at the next edge, for registers that must change on the same edge
+// as the reset without a gate on the reset after them.
 module eqm_reset_sync (
   input  logic clk,
   input  logic rst_n_raw,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_n_next
 );
 
   logic first_qn;
@@ -39,5 +42,6 @@ module eqm_reset_sync (
   end
 
   assign rst_n = test_mode ? rst_n_raw : release_pipe[1];
+  assign rst_n_next = test_mode ? rst_n_raw : release_pipe[0];
 
 endmodule

@@ -93,28 +93,32 @@ module eqm_port
     .clk(ilk_tx_clk),
     .rst_n_raw(ilk_tx_rst_n),
     .test_mode(test_mode),
-    .rst_n(tx_link_rst_n_tx)
+    .rst_n(tx_link_rst_n_tx),
+    .rst_n_next()
   );
 
   eqm_reset_sync u_tx_reset_core (
     .clk(core_clk),
     .rst_n_raw(ilk_tx_rst_n),
     .test_mode(test_mode),
-    .rst_n(tx_link_rst_n_core)
+    .rst_n(tx_link_rst_n_core),
+    .rst_n_next()
   );
 
   eqm_reset_sync u_rx_reset_rx (
     .clk(ilk_rx_clk),
     .rst_n_raw(ilk_rx_rst_n),
     .test_mode(test_mode),
-    .rst_n(rx_link_rst_n_rx)
+    .rst_n(rx_link_rst_n_rx),
+    .rst_n_next()
   );
 
   eqm_reset_sync u_rx_reset_core (
     .clk(core_clk),
     .rst_n_raw(ilk_rx_rst_n),
     .test_mode(test_mode),
-    .rst_n(rx_link_rst_n_core)
+    .rst_n(rx_link_rst_n_core),
+    .rst_n_next()
   );
 
   eqm_sync_bit #(.WIDTH(1)) u_core_reset_tx (

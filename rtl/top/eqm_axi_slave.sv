@@ -2,9 +2,13 @@
 // answers an unmapped address at once with SLVERR, and issues a mapped access to the register bridge, the
 // write first when both wait. The core reset reaches this domain up to two core cycles late, so an access
 // taken in that gap waits and is issued after the reset, while one already issued ends with SLVERR.
+// The five handshake outputs come straight from registers: each is cleared on the edge at which cfg_rst
+// rises (from cfg_rst_next, the synchronizer's value for the next edge), so no gate on the reset follows
+// them and the reset synchronizer's test-mode bypass has no path to an output port.
 module eqm_axi_slave (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
+  input  logic        cfg_rst_next,
   input  logic        core_rst,
   input  logic        scan_en,
 
@@ -87,12 +91,12 @@ module eqm_axi_slave (
 
   assign blocked = cfg_rst | core_rst;
 
-  // Port handshakes, all dropped during cfg reset
-  assign axi_awready = awready_q & ~cfg_rst;
-  assign axi_wready = wready_q & ~cfg_rst;
-  assign axi_arready = arready_q & ~cfg_rst;
-  assign axi_bvalid = bvalid_q & ~cfg_rst;
-  assign axi_rvalid = rvalid_q & ~cfg_rst;
+  // Port handshakes, all low from the edge at which cfg reset asserts until after it ends
+  assign axi_awready = awready_q;
+  assign axi_wready = wready_q;
+  assign axi_arready = arready_q;
+  assign axi_bvalid = bvalid_q;
+  assign axi_rvalid = rvalid_q;
 
   // Responses are OKAY (2'b00) or SLVERR (2'b10)
   assign axi_bresp = {b_error, 1'b0};
@@ -196,6 +200,13 @@ module eqm_axi_slave (
         bvalid_q <= 1'b0;
       end
     end
+
+    // Cleared on the edge at which cfg_rst asserts
+    if (cfg_rst_next) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+    end
   end
 
   // Read channel state
@@ -230,6 +241,12 @@ module eqm_axi_slave (
       end else if (r_take) begin
         rvalid_q <= 1'b0;
       end
+    end
+
+    // Cleared on the edge at which cfg_rst asserts
+    if (cfg_rst_next) begin
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end
   end
 

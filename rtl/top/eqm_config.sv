@@ -4,6 +4,7 @@ module eqm_config #(
 ) (
   input  logic             cfg_clk,
   input  logic             cfg_rst,
+  input  logic             cfg_rst_next,
   input  logic             core_clk,
   input  logic             core_rst,
   input  logic             scan_en,
@@ -59,6 +60,7 @@ module eqm_config #(
   eqm_axi_slave u_axi_slave (
     .cfg_clk     (cfg_clk),
     .cfg_rst     (cfg_rst),
+    .cfg_rst_next(cfg_rst_next),
     .core_rst    (core_rst),
     .scan_en     (scan_en),
     .axi_awvalid (axi_awvalid),

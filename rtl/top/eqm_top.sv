@@ -98,6 +98,7 @@ module eqm_top
   // Reset synchronizers
   logic core_rst_n_sync;
   logic cfg_rst_n_sync;
+  logic cfg_rst_n_next;
   logic dn_rst_n_sync;
   logic core_rst;
   logic [LINKS-1:0] port_rst_n;
@@ -106,21 +107,24 @@ module eqm_top
     .clk(core_clk),
     .rst_n_raw(core_rst_n),
     .test_mode(test_mode),
-    .rst_n(core_rst_n_sync)
+    .rst_n(core_rst_n_sync),
+    .rst_n_next()
   );
 
   eqm_reset_sync u_cfg_reset_sync (
     .clk(cfg_clk),
     .rst_n_raw(cfg_rst_n),
     .test_mode(test_mode),
-    .rst_n(cfg_rst_n_sync)
+    .rst_n(cfg_rst_n_sync),
+    .rst_n_next(cfg_rst_n_next)
   );
 
   eqm_reset_sync u_dn_reset_sync (
     .clk(dn_clk),
     .rst_n_raw(dn_rst_n),
     .test_mode(test_mode),
-    .rst_n(dn_rst_n_sync)
+    .rst_n(dn_rst_n_sync),
+    .rst_n_next()
   );
 
   // Each partition registers its core reset once more on entry, so the top's own reset takes two stages
@@ -380,6 +384,7 @@ module eqm_top
   ) u_config (
     .cfg_clk(cfg_clk),
     .cfg_rst(!cfg_rst_n_sync),
+    .cfg_rst_next(!cfg_rst_n_next),
     .core_clk(core_clk),
     .core_rst(core_rst),
     .scan_en(scan_en),
