@@ -188,6 +188,8 @@ $(PORT_VIEWS)/eqm_port.lef: $(PORT_VIEWS)/eqm_port_SS.lib
 # Early sign-off: constraints and taps of the placed partition, and of the top as far as it is built
 TOP_EARLY_INPUT ?= $(TOP_NET)
 include flow/eqm_top/top.mk
+include scripts/checks.mk
+include tb/gate/gate.mk
 .PHONY: early-port early-top
 early-port: $(PORT_PLACE_DEF)
 	$(SIGNOFF) run signoff/eqm_port.toml --early $(PORT_PLACE_DEF)
