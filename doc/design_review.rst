@@ -303,9 +303,11 @@ from that bench run. An entry names only what its run checks, and says what is s
        out with an error end and is counted in CUT_COUNT, although ending it normally takes the same
        cell.
      - moderate
-     - Planned design change: a cut cell that carries cell_eop ends its packet normally, without the
-       error flag and without a count. The specification states the present rule.
-     - Open. pool checks that every cut packet arrives with an error end.
+     - Built: a cell that carries cell_eop is never cut and ends its packet normally, without the
+       error flag and without a count. The specification states the rule under Admission and the cut
+       rule.
+     - Open. Testbench case to come. pool passes on the changed ingress, but its model lets a packet
+       whose end cell met a low pool end either way, so it does not tell the two rules apart.
    * - R3-6
      - Packet P1 is open in queue q when P2 arrives with a start, a middle and an end cell. P2's start
        cell becomes P1's error end, and P2's later cells are dropped without a count. CUT_COUNT counts

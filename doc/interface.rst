@@ -198,7 +198,9 @@ cell_ready is 1 at all times except in core reset and during the memory initiali
 block never holds the bus to manage its pool, and it drops or cuts packets instead, as the specification
 describes under Admission and the cut rule. A dropped packet or cell is counted in one of the
 registers DROP_FULL, DROP_POOL, DROP_INVALID, DROP_RESET or CUT_COUNT, with one exception that the
-specification names: the packet whose start cell closes an open packet after a framing error.
+specification names: the packet whose start cell closes an open packet after a framing error. A
+packet whose end cell arrives while the pool is below the reserve is not cut. It is stored whole and
+goes out with a good end of packet.
 
 AXI4-Lite
 ---------
@@ -339,8 +341,8 @@ Top registers
      - CUT_COUNT
      - RC
      - 0
-     - packets ended early with an error end: pool below the reserve mid-packet, 511 cells reached, or a
-       start cell in an open packet
+     - packets ended early with an error end: a cell without cell_eop that arrives with the pool below
+       the reserve, a 511th cell without cell_eop, or a start cell in an open packet
    * - 0x0024
      - STATUS
      - RO

@@ -245,31 +245,34 @@ belongs to no open packet is dropped and counted in DROP_RESET.
 
 A packet that has been admitted is never dropped once it has stored a cell, because the partition
 could not tell its cells from those of the queue's next packet. Instead it is cut. When a later cell
-of an admitted packet arrives while fewer free cells than the reserve remain, that cell is still
-stored and becomes the packet's end cell with the error flag set (in its predecessor's link entry and
-in the commit). Its byte count is its own cell_bytes if it carries cell_eop and 31 otherwise. The
-packet is committed and later sent with an error end of packet, and the rest of its cells are dropped
-without a count until the queue's next start cell. When the cut cell itself carries cell_eop, nothing
-of the packet is left, so a later cell of that queue that is not a start cell belongs to no open
-packet and is counted in DROP_RESET. CUT_COUNT counts the packet. The same cut applies to a packet that
-reaches 511 cells without an end cell, and to a packet whose queue receives a new start cell before
-the end cell (a framing error of the source). In the last case the new start cell is stored as the
-open packet's error end cell, and the cells after it are dropped until the next start cell.
+of an admitted packet arrives without cell_eop while fewer free cells than the reserve remain, that
+cell is still stored and becomes the packet's end cell with the error flag set (in its predecessor's
+link entry and in the commit) and a byte count of 31. The packet is committed and later sent with an
+error end of packet, and the rest of its cells are dropped without a count until the queue's next
+start cell. CUT_COUNT counts the packet. The same cut applies to a packet whose 511th cell does not
+carry cell_eop.
 
-Two cases of the cut lose more than the rule strictly needs, and we list them as known limits.
+A cell that carries cell_eop is never cut, because ending its packet normally takes the same cell.
+Below the reserve it is stored as the packet's end cell without the error flag, with its own
+cell_bytes, and the packet goes out with a good end of packet and no count in CUT_COUNT. For example,
+with RESERVE at 320 and 319 cells free, the second cell of a two-cell packet ends it normally. Nothing
+of the packet is left after it, so a later cell of that queue that is not a start cell belongs to no
+open packet and is counted in DROP_RESET.
 
-* A cut cell that carries cell_eop still makes an error end. For example, with RESERVE at 320 and 319
-  cells free, the second cell of a two-cell packet is stored as its end cell with the error flag, so a
-  complete packet goes out with an error end of packet and is counted in CUT_COUNT. Ending it normally
-  would take the same cell, and the planned change does so, without the error flag and without a
-  count.
-* In a framing error the new packet is lost without a count of its own. Take packet P1 open in queue
-  q when P2 arrives with a start, a middle and an end cell. P2's start cell becomes P1's error end and
-  P2's later cells are dropped, so CUT_COUNT counts P1 and no counter counts P2. This is the one
-  dropped packet that no counter shows.
+A start cell that arrives while its queue has an open packet (a framing error of the source) is
+stored as the open packet's error end cell, whether or not it carries cell_eop, and CUT_COUNT counts
+the open packet. Its byte count is its own cell_bytes if it carries cell_eop and 31 otherwise. If it
+carries cell_eop, a later cell of the queue that is not a start cell is counted in DROP_RESET.
+Otherwise the cells after it are dropped without a count until the next start cell.
 
-Below the reserve, every open packet takes at most one more cell, its cut cell, and the start cell
-that opens the last packet takes one of the free cells itself. The reserve must therefore be at least
+The framing error loses more than the rule strictly needs, and we list it as a known limit. The new
+packet is lost without a count of its own. Take packet P1 open in queue q when P2 arrives with a
+start, a middle and an end cell. P2's start cell becomes P1's error end and P2's later cells are
+dropped, so CUT_COUNT counts P1 and no counter counts P2. This is the one dropped packet that no
+counter shows.
+
+Below the reserve, every open packet takes at most one more cell, its cut cell or its end cell, and
+the start cell that opens the last packet takes one of the free cells itself. The reserve must be at least
 the number of queues plus one, plus the number of cycles by which the free count that admission uses
 lags the allocations. With 256 queues the floor of 264 allows a lag of up to 7 cycles, so a cut cell
 always finds a free cell. Admission compares with the free count after the cell in the allocation

@@ -219,19 +219,20 @@ module eqm_ingress
   assign reject_pool = starts && !s1_invalid && !s1_full && !pool_ok;
   assign accept = starts && !s1_invalid && !s1_full && pool_ok;
 
-  // A stored cell ends its packet with an error when the pool is low or the packet is at its limit
-  assign cut_here = continues && (!pool_ok || ((queue_cells == PKT_CELLS_W'(MAX_CELLS - 1)) && !s1_eop));
+  // A stored cell ends its packet with an error when the pool is low or the packet is at its limit. The
+  // source's own end cell is never cut, because ending the packet normally takes the same cell.
+  assign cut_here = continues && !s1_eop && (!pool_ok || (queue_cells == PKT_CELLS_W'(MAX_CELLS - 1)));
 
   assign store = accept || framing || continues;
   assign ends = framing || cut_here || s1_eop;
 
-  // The rest of a cut packet is dropped without a count, but a cut that ends at the source's own end
-  // cell leaves nothing to drop, so cells after it count as cells of no packet
+  // The rest of a cut packet is dropped without a count. A framing cell that carries cell_eop leaves
+  // nothing to drop, so cells after it count as cells of no packet.
   always_comb begin
     if (starts) begin
       new_drop = !accept;
     end else if (framing || continues) begin
-      new_drop = (framing || cut_here) && !s1_eop;
+      new_drop = cut_here || (framing && !s1_eop);
     end else begin
       new_drop = queue_drop;
     end
