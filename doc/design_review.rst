@@ -266,12 +266,12 @@ from that bench run. An entry names only what its run checks, and says what is s
        synchronized write pointer of lap 0, line 0 with its own, so it sees 13 lines. They hold old
        bursts with good CRC24 words, which go out again until the TX reset is pulsed.
      - moderate
-     - Planned: carry the write side's reset to the link side as a level that stays asserted until the
-       write side has seen the read side's reset, so that the read side resets itself when its clock
-       starts, and sends idle lines while the level is set. Until then it is a known limit, and the
-       integration notes ask the chip to hold the link's TX reset while the clock is stopped.
-     - Open. Listed as a known limit under Resets in the specification. No run stops a link clock
-       through a core reset.
+     - Built: the write side carries its reset to the link side as a level, a register that crosses
+       through a synchronizer that no reset clears. It stays asserted until the write side has seen the
+       read side in reset, so a read side whose clock was stopped resets itself when the clock starts
+       and sends idle lines while the level is set. The specification gives the scheme under Resets.
+     - Open. Testbench case to come. core_reset still stops a link clock through a core reset only
+       with the TX reset applied before the clock starts.
    * - R3-3
      - Packet P of channel c goes out as B1 (256 bytes, SOP) and B2 (44 bytes, end). B1 reaches the
        wire, B2 is picked, and the TX reset asserts before B2 is written. Every burst picked before the

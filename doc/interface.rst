@@ -254,6 +254,15 @@ that a TX reset of its link broke, except in the two cases that the specificatio
 limits of the TX reset. A packet goes out with every byte that was stored for it, so a cut
 packet's last burst holds the cut cell's bytes before the error end.
 
+While a reset clears link N's TX FIFO, the link sends idle lines, and LINK_STATUS bit 0 of partition
+N and STATUS bit 4+N read 0 until both sides run again. If ilk_tx_clkN is stopped through a core
+reset, the link side resets itself when the clock starts, with no TX reset needed. The lines sent at
+the first two rising edges of the clock may still continue what the link was sending when it stopped,
+and from the third edge the link sends idle lines until both sides run again. No line stored before
+the reset is sent after that, and link N runs again within about 7 link cycles and 7 core cycles of
+the clock's first edge. While the clock stays stopped, the two status bits read 0 and no burst is
+picked for link N.
+
 XOFF input
 ----------
 
@@ -261,7 +270,9 @@ In a cycle with ilkN_xoff_valid at 1, ilkN_xoff is one complete calendar of link
 come in every ilk_rx_clk cycle. Queue channel c of link N is stopped while bit CHANNEL_MAP[c] of the
 latest calendar that has crossed is 1. The crossing and its reaction time are given in the
 specification under Crossings. A calendar can be skipped when a newer one arrives first, but every
-calendar that the block uses is one that was sent.
+calendar that the block uses is one that was sent. After a core reset or a receive reset, every
+channel of link N is XOFF until a calendar sent after the reset has crossed, even when ilk_rx_clkN is
+stopped through the reset.
 
 Pass-through
 ------------

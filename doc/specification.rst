@@ -704,8 +704,8 @@ Each reset alone
      - What it does
    * - core_rst_n
      - resets all core logic at both levels and returns every register to its reset value. It clears
-       both sides of every TX FIFO, and the links send idle control words until both sides are running
-       again. All channels are XOFF until a calendar arrives. After the reset the ingress initializes
+       both sides of every TX FIFO, a link side whose clock is stopped when the clock starts, and the
+       links send idle control words until both sides are running again. All channels are XOFF until a calendar arrives. After the reset the ingress initializes
        the tail and length memories. The cells of a packet that was open across the reset are dropped
        and counted (DROP_RESET) until the queue's next start cell. The AXI ready outputs are low while
        it is asserted.
@@ -729,11 +729,22 @@ Each reset alone
 Either of the two resets of a FIFO or handshake clears both of its ends. After its own reset, the write
 side of the TX FIFO holds until it has seen the read side's reset both assert and end, and the read side
 holds until it sees the write side out of reset, so the order and the overlap of the two resets do not
-matter. The read side asks no more than that, because a read side whose clock was stopped through the
-write side's reset could otherwise never start. After a link TX reset, the core side also holds the
-builder in reset until every burst picked before the reset has been handed over, so that no burst
-reaches the link in part. Meanwhile the read issue counts the builder as 80 free words, so that
-those reads finish and their cells are freed.
+matter. After a link TX reset, the core side also holds the builder in reset until every burst picked
+before the reset has been handed over, so that no burst reaches the link in part. Meanwhile the read
+issue counts the builder as 80 free words, so that those reads finish and their cells are freed.
+
+The write side carries its reset to the link side as a level. From the first core cycle of a write side
+reset until it has seen the read side in reset, the write side owes the read side a reset. The owed
+flag is a register that crosses through a two-flop synchronizer on the link clock, which no reset
+clears, and while the link copy is set the read side is held in reset and the link sends idle lines.
+A level set while the link clock is stopped therefore waits in the synchronizer and resets the read
+side when the clock starts, with no TX reset needed. The flag clears once the read side's own alive
+flag, also a register, has crossed back at 0, and the read side then waits for the write side as
+after any reset. Both crossings are single bits from registers, so neither can glitch, and a clock
+that stops on either side only delays the handshake. A TX reset reaches the read side by itself, and
+with both clocks running the level rises and falls inside it, so a TX reset alone behaves as it did
+without the level. The level clears at most about 15 ns after the raw TX reset falls and its link copy
+8 ns later, while the link side stays in reset for at least 28 ns at the minimum length.
 
 Each channel keeps a mid-packet flag on the core side, which follows the charges, not the link. It is
 set when a burst of the channel that does not end its packet is charged, and cleared when a burst
@@ -754,20 +765,19 @@ discarded, two cases escape it, and we list them as known limits of the TX reset
 The planned fix sets the flag from what has been written to the TX FIFO, and after a TX reset sends
 one short burst with an error end on every channel whose packet has no burst left.
 
-The link side learns of a core reset through a plain two-flop synchronizer, which needs the link clock.
-If the link clock is stopped for the whole of a core reset, the link side never enters reset, and the
-core side keeps waiting for it. When the clock starts again the read side, never reset, compares the
-write side's reset pointer with its own. A read side left at lap 1, line 7 sees 13 lines, and sends
-the old bursts in them again with good CRC24 words, until the TX reset is pulsed with the clock
-running. The XOFF crossing has the same fault. A core reset with ilk_rx_clk stopped clears only the
-core end of the handshake. If both toggles were at 1, the core then sees the static request as
-pending, takes the calendar that was frozen before the reset and picks under it, although every
-channel should stay XOFF until a new calendar arrives. We list both as known limits, found by
-reasoning on the RTL and not by a run. The chip must hold a link's TX and receive resets asserted
-while its clocks are stopped, as the Ruian-EQM integration notes say under Clocks. The planned fix
-carries the core reset to each link side as a level that stays asserted until the core side has
-seen that side's own reset, so that a link side resets itself when its clock starts and sends idle
-lines, or takes no calendar, until then.
+If the link clock is stopped through a core reset, the level takes two link clock edges to cross
+when the clock starts. The lines registered at those two edges still come from the read side's old
+state, so a burst that was on the wire when the clock stopped may go on for up to two lines. From the
+third edge the link sends idle lines, and the read side never sends a line from before the reset
+again. The TX side runs again, and the partition picks for the link again, within about 7 link cycles
+and 7 core cycles of the clock's first edge. While the clock stays stopped, the TX side reports that it is not
+running and the partition picks nothing for that link.
+
+The XOFF crossing uses the same scheme for the receive side (eqm_xoff_sync). After its own
+reset the core holds the receive side closed through a level that no receive reset clears, and takes
+no request until it has seen that side closed and open again. The receive side clears its request
+toggle and pending calendar while it is closed. A core reset with ilk_rx_clk stopped therefore keeps
+every channel XOFF until a calendar sent after the clock starts has crossed.
 
 A burst that is on the wire when its TX FIFO is cleared stops without its closing control word. The
 next word is an idle control word whose CRC24 does not cover the cut burst's data, so the receiver

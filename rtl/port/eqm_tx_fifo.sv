@@ -3,7 +3,9 @@
 // publishes its pointer one step a cycle so that no more than one bit changes per core edge. The read
 // side sees only lines whose pointer has crossed, and tells its controller whether any later written line
 // holds a control word, which is how the controller knows that a burst is whole. Either side waits after
-// its reset until the other side is running again.
+// its reset until the other side is running again, and the write side holds the read side in reset
+// through a level until it has seen that reset, so a link clock stopped through a core reset still
+// brings the read side back reset.
 module eqm_tx_fifo
   import eqm_pkg::FIFO_LINES;
 (
@@ -181,7 +183,7 @@ module eqm_tx_fifo
   logic read_alive;
   logic read_alive_core;
   logic core_rst_before;
-  logic read_reset_seen;
+  logic read_reset_owed;
 
   always_ff @(posedge core_clk) begin
     write_alive <= !core_rst;
@@ -195,11 +197,15 @@ module eqm_tx_fifo
     .q  (read_alive_core)
   );
 
+  // Owed from the first cycle of a write side reset until the read side has been seen in reset. The
+  // flag also crosses to the link side as a level that holds the read side in reset, because a link
+  // clock that was stopped through the write side's reset would otherwise bring back a read side
+  // that never saw it.
   always_ff @(posedge core_clk) begin
     if (core_rst && !core_rst_before) begin
-      read_reset_seen <= !read_alive_core;
+      read_reset_owed <= read_alive_core;
     end else if (!read_alive_core) begin
-      read_reset_seen <= 1'b1;
+      read_reset_owed <= 1'b0;
     end
   end
 
@@ -207,9 +213,24 @@ module eqm_tx_fifo
     if (core_rst) begin
       write_running <= 1'b0;
     end else begin
-      write_running <= read_reset_seen && read_alive_core;
+      write_running <= !read_reset_owed && read_alive_core;
     end
   end
+
+  // Read side reset. The link side's copy of the owed flag is not reset, so that a level set while its
+  // clock was stopped still resets the read side when the clock starts.
+  logic read_reset_owed_tx;
+  logic read_rst;
+  logic read_running_register;
+
+  eqm_sync_bit u_read_reset_owed_sync (
+    .clk(tx_clk),
+    .rst(1'b0),
+    .d  (read_reset_owed),
+    .q  (read_reset_owed_tx)
+  );
+
+  assign read_rst = tx_rst || read_reset_owed_tx;
 
   // Read side
   logic [5:0] read_pointer;
@@ -221,34 +242,37 @@ module eqm_tx_fifo
 
   eqm_sync_bit #(.WIDTH(6)) u_write_pointer_sync (
     .clk(tx_clk),
-    .rst(tx_rst),
+    .rst(read_rst),
     .d  (publish_code),
     .q  (write_code_tx)
   );
 
   eqm_sync_bit u_write_alive_sync (
     .clk(tx_clk),
-    .rst(tx_rst),
+    .rst(read_rst),
     .d  (write_alive),
     .q  (write_alive_tx)
   );
 
   always_ff @(posedge tx_clk) begin
-    read_alive <= !tx_rst;
+    read_alive <= !read_rst;
   end
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
-      read_running <= 1'b0;
+    if (read_rst) begin
+      read_running_register <= 1'b0;
     end else begin
-      read_running <= write_alive_tx;
+      read_running_register <= write_alive_tx;
     end
   end
+
+  // Idle lines from the first link cycle of the level, one cycle before the register follows it
+  assign read_running = read_running_register && !read_reset_owed_tx;
 
   assign read_advanced = advance(read_pointer, 2'd1);
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
+    if (read_rst) begin
       read_pointer <= '0;
       read_code <= '0;
     end else if (read_pop) begin
@@ -280,7 +304,11 @@ module eqm_tx_fifo
 
   assign read_later_control = |later;
 
+  // The read pointer seen by a waiting write side can still be the one from before its reset
   a_no_overflow: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-    6'(write_used) + 6'(write_count) <= 6'(LINES));
+    write_running |-> 6'(write_used) + 6'(write_count) <= 6'(LINES));
+
+  a_no_write_waiting: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    !write_running |-> write_count == 2'd0);
 
 endmodule
