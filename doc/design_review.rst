@@ -342,11 +342,12 @@ from that bench run. An entry names only what its run checks, and says what is s
        takes the calendar frozen before the reset and resumes picks under it, although all channels
        should be XOFF until a new calendar arrives.
      - minor
-     - Planned: the level scheme of R3-2 for the XOFF crossing, so that the receive end must
-       acknowledge a core reset before the core takes a request. Until then it is a known limit, and
-       the integration notes ask the chip to hold the link's receive reset while its clock is stopped.
-     - Open. Listed as a known limit under Resets in the specification. No run stops a receive clock
-       through a core reset.
+     - The XOFF crossing already had the fix when this case was raised: after its reset the core holds
+       the receive side closed through a level that no receive reset clears, and takes no request until
+       it has seen that side closed and open again, so a toggle left from before the reset is never
+       taken (eqm_xoff_sync). The specification says so under Resets.
+     - Fixed in the RTL. Testbench case to come: no run stops a receive clock through a core reset
+       yet.
    * - R3-10
      - The partition's core of 129.762 x 129.6 um is 58.01% full with the cell area alone. The tap and
        end cells add about 70 to 100 um2, and repair buffers, tie cells and the clock tree more, so a

@@ -42,13 +42,12 @@ pin, with at most 100 ps of skew across levels and 80 ps within one. The other c
 350 ps with 80 ps of skew. The top's timing views give the exact insertion at each clock pin.
 
 A link clock may stop, for example while its PCS is down. Its link then sends nothing, the core stops
-picking for it as soon as its reset is asserted, and the other links go on. The link side sees a core
-reset only while its clock runs, so the chip must hold the link's TX reset (ilk_tx_rst_nN) asserted
-while ilk_tx_clkN is stopped, and its receive reset (ilk_rx_rst_nN) while ilk_rx_clkN is stopped. Each
-is released only after it has been low for its minimum length with the clock running again. A reset
-that is only pulsed once the clock has started leaves a gap. A core reset during the stop then lets
-the link send old bursts from its FIFO again, and lets the core pick under the calendar that was
-frozen before the reset, until the pulse takes effect. The specification lists both as known limits.
+picking for it as soon as its reset is asserted, and the other links go on. A core reset while a link
+clock is stopped reaches the link side as a level that waits for the clock, so the chip need not hold
+the link's resets through the stop. When ilk_tx_clkN starts again, up to two lines may still come from
+before the reset, and then the link sends idle lines until the partition runs again. When ilk_rx_clkN
+starts again, every channel of the link stays XOFF until a calendar sent after the restart has
+crossed. The specification gives the details under Resets.
 
 Resets
 ======
