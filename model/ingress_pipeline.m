@@ -200,10 +200,10 @@ begin
   else
     if !h.open then
       return DROP;
-    elsif free_count[FREE_COUNT_AGE] < RESERVE then
-      return STORE_CUT;
     elsif eop then
       return STORE_END;
+    elsif free_count[FREE_COUNT_AGE] < RESERVE then
+      return STORE_CUT;
     elsif h.cells + 1 = MAX_CELLS then
       return STORE_CUT;
     else

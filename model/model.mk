@@ -69,7 +69,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 
 # the exit code is kept for the summary below, so the log is never lost to a failed run
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
-	timeout $(MODEL_SECONDS) $< > $@ 2>&1; echo $$? > $(MODEL_BUILD)/$*.rc
+	status=0; timeout $(MODEL_SECONDS) $< > $@ 2>&1 || status=$$?; echo $$status > $(MODEL_BUILD)/$*.rc
 
 model: $(MODEL_LOGS)
 	@status=0; \

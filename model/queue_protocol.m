@@ -173,10 +173,10 @@ begin
   else
     if !ingress[q].open then
       return DROP;
-    elsif free_cells() < RESERVE then
-      return STORE_CUT;
     elsif eop then
       return STORE_END;
+    elsif free_cells() < RESERVE then
+      return STORE_CUT;
     elsif ingress[q].cells + 1 = MAX_CELLS then
       return STORE_CUT;
     else
