@@ -65,7 +65,8 @@
       "+test=axi_reset",
       "+test=link_reset",
       "+test=all_resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

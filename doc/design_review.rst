@@ -93,8 +93,10 @@ from that bench run. An entry names only what its run checks, and says what is s
      - After core reset all 128 words are initialized with cell_ready low, and cells of packets open
        across the reset are dropped until the queue's next start cell.
      - core_reset: packets open across the reset, their later cells counted in DROP_RESET, and a start
-       cell taken in the cycle cell_ready rises (134 core cycles after the release). The gate-level
-       runs from random memory contents are still to be made.
+       cell taken in the cycle cell_ready rises (134 core cycles after the release). A later reset
+       meets every queue with a valid tail and an open packet, and each queue then takes a one-cell
+       and a two-cell packet from the first cycle of cell_ready. The gate-level runs from random
+       memory contents are still to be made.
    * - DR-8
      - A cfg reset alone turns a stale toggle into a write of reset values. A core reset alone lets the
        AXI slave accept a write that is never applied.
@@ -112,7 +114,9 @@ from that bench run. An entry names only what its run checks, and says what is s
        (the cut of R2-1). cell_ready is low only in reset and memory initialization, and the write bank
        is chosen a cycle ahead.
      - pool: interleaved 511-cell packets with link 0 held in XOFF and RESERVE at 480, the pool held
-       near the reserve without a stall, DROP_POOL and CUT_COUNT counted, the pool conserved
+       near the reserve without a stall, DROP_POOL and CUT_COUNT counted, the pool conserved.
+       protocol: RESERVE at 100, below the floor, and every valid queue cut at the floor in
+       consecutive cycles, with FREE_COUNT and CUT_COUNT checked.
    * - DR-10
      - ASAP7's scan flops have no reset, and its one flop with asynchronous reset has no scan input.
        With its clock stopped, a link reset built from scan flops never reaches the core.
@@ -346,8 +350,9 @@ from that bench run. An entry names only what its run checks, and says what is s
        the receive side closed through a level that no receive reset clears, and takes no request until
        it has seen that side closed and open again, so a toggle left from before the reset is never
        taken (eqm_xoff_sync). The specification says so under Resets.
-     - Fixed in the RTL. Testbench case to come: no run stops a receive clock through a core reset
-       yet.
+     - Fixed in the RTL. link_reset stops link 2's receive clock with both toggles at 1 through a core
+       reset, and checks that for 1 us after the clock starts the link sends no burst and LINK_STATUS
+       shows no calendar, and that the waiting packets go out after a new calendar.
    * - R3-10
      - The partition's core of 129.762 x 129.6 um is 58.01% full with the cell area alone. The tap and
        end cells add about 70 to 100 um2, and repair buffers, tie cells and the clock tree more, so a

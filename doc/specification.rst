@@ -951,11 +951,12 @@ works on a stale entry whose contents happen to be right is reported as an error
 has one memory word and no liveness run, since that run went past five minutes. Draining is therefore
 shown only in the protocol model.
 
-Each rule broken gives a counterexample, and each is to become a directed testbench case. The
-testbench has none of these directed cases yet. The table names the run that meets each case by volume
-today. Its scoreboard checks every cell's data and chain, the end of every run checks the pool count,
-and the free pool's assertions fail on a free of a free cell and an allocation of a cell that is not
-free. The assertions on link reads that the directed cases call for are not written.
+Each rule broken gives a counterexample, and each has become a directed testbench case, most of them
+in the protocol run. The ports show no link read, free or bank, so every case is judged by what they
+do show. The scoreboard checks every cell's data and chain, the end of every run checks the pool count
+and the counters, and the free pool's assertions fail on a free of a free cell and an allocation of a
+cell that is not free. The assertions on link reads that the cases call for would need the partition's
+internal signals, which the testbench does not reach, so they are not written.
 
 .. list-table::
    :header-rows: 1
@@ -963,34 +964,44 @@ free. The assertions on link reads that the directed cases call for are not writ
 
    * - Rule broken in the variant
      - Directed case
-     - Run that meets it now
+     - Testbench case
    * - an end cell read before its own link entry, so the walker reads the entry of a freed cell
      - back-to-back one-cell packets on one channel with link reads losing arbitration, asserting that
        no link read names a cell freed since it was committed
-     - one_cell
+     - protocol: 48 one-cell packets stored on link 0 channel 5 in XOFF, then 48 more back to back
+       after its release, while links 1 to 3 walk and read 16 channels each
    * - a free-only request overtaking the data read of its own cell, from a bank held busy
      - a one-cell packet then a two-cell packet on one channel, with the first cell's bank held by other
        partitions' reads, checked by the scoreboard and the pool count
-     - one_cell
+     - protocol: the two packets on link 0 channel 6 at gaps of 0 to 16 cycles, three times, under the
+       same load. The ports do not show the cell's bank, so the bank is held by volume only.
    * - no retained tail, so the last committed cell is freed with a link write still due
      - a channel drained to its last cell, then a new packet on that queue in the cycle of the last read
-     - one_cell
+     - protocol: a two-cell packet drains link 0 channel 7, and a packet of the same queue follows at
+       each gap of 0 to 31 cycles, under the same load
    * - a commit sent before its end cell's link write
      - a two-cell packet into an empty channel with the earliest possible pick, asserting at the top that
        no link read names a cell whose link write is still in its register
-     - workload (its single packets on an idle block)
+     - protocol: two-cell packets into empty channels of an idle block, one at a time on three
+       channels of each link, and then eight in consecutive cycles. An entry read before its write
+       shows in the second cell's data.
    * - no memory initialization after core reset
      - core reset with every queue's tail valid, then one cell to each queue from the first cycle of
        cell_ready, and gate-level runs from random memory contents
-     - core_reset (one start cell in the first cycle of cell_ready). No gate-level run yet.
+     - core_reset: a one-cell packet and an open packet on each of the 256 queues, a core reset, then
+       a one-cell and a two-cell packet to each queue from the first cycle of cell_ready. No gate-level
+       run yet.
    * - a reserve of only the number of queues, or a free count older than the reserve allows
      - interleaved long packets on many queues until the pool is at the reserve, then continuation cells
        on every open queue in consecutive cycles, with RESERVE programmed below 264
-     - pool (RESERVE at 480, not below 264)
+     - protocol: RESERVE at 100 and all 160 valid queues opened in XOFF, fed a cell each in turn until
+       every open packet has taken its cut cell. FREE_COUNT must end below 264 by at most one cell per
+       open packet and 8 more, and CUT_COUNT must count all 160.
    * - a bypass from the write stage only, or of the whole word
      - cells of one queue at gaps of 0, 1 and 2 cycles, and queues 2k, 2k+1, 2k at gaps of 1 and 0
        cycles with packets of two and three cells
-     - one_cell
+     - protocol: cells of queue 74 at gaps of 0, 1 and 2 cycles, then packets of queues 74, 75 and 74
+       in all four gap patterns and all four pairs of sizes, and the same on queues 212 and 213
 
 The single retained tail per channel has a cost, found by reasoning and not measured. A channel of
 one-cell packets whose queue stays one packet deep waits about three cycles after each read for the
