@@ -34,7 +34,7 @@ FORCE:
 .PHONY: help
 help:
 	@echo "lint sim synth-port synth-top equiv-port gp-port place-port timing-port check-port check-selftest"
-	@echo "views-port early-port early-top picture-port ci model doc"
+	@echo "route-port final-port views-port early-port early-top picture-port ci model doc"
 
 # Lint, with the memories' models and the kit's cells as the testbench compiles them
 LINT := verilator --lint-only --timing --timescale 1ns/1ps -Wno-SPECIFYIGN
@@ -125,6 +125,62 @@ $(PORT_PLACE_DEF): $(PORT_GP_DEF)
 	cp $(PORT_REPORTS)/scan_chains.txt $(PORT_BUILD)/place/scan_chains.txt
 	$(call export_def,$(PORT_BUILD)/place/eqm_port.odb,$@) > $(PORT_BUILD)/place/export.log 2>&1
 
+# Partition routing
+# The clock tree, its repair, the routes and the fill cells go on from the placement in PORT_FLOW.
+# The ECO times the routed design on extracted wires and repairs what misses in the flow's
+# variant eco, whose final report and GDS are the product.
+PORT_ROUTE_ODB := $(PORT_BUILD)/route/eqm_port.odb
+PORT_ECO_RESULTS := $(PORT_FLOW)/results/asap7/eqm_port/eco
+PORT_FINAL := $(PORT_BUILD)/final
+PORT_FINAL_DEF := $(PORT_FINAL)/eqm_port.def
+PORT_SPEF := $(foreach corner,SS TT FF,$(PORT_FINAL)/eqm_port_$(corner).spef)
+ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+.PHONY: route-port final-port
+route-port: $(PORT_ROUTE_ODB)
+final-port: $(PORT_FINAL_DEF)
+
+$(PORT_ROUTE_ODB): $(PORT_PLACE_DEF)
+	rm -rf $(PORT_BUILD)/route $(PORT_FLOW)/*/asap7/eqm_port/eco
+	mkdir -p $(PORT_BUILD)/route
+	$(call layout,eqm_port,$(PORT_FLOW),$(PORT_NET),$(PORT_RESULTS)/5_route.odb $(PORT_RESULTS)/5_route.sdc) \
+	    > $(PORT_BUILD)/route/flow.log 2>&1 || { tail -n 40 $(PORT_BUILD)/route/flow.log; exit 1; }
+	cp $(PORT_RESULTS)/5_route.odb $@
+
+$(PORT_BUILD)/final.sha: $(PORT_ROUTE_ODB) FORCE
+	mkdir -p $(PORT_BUILD)
+	{ echo "$(ECO_MARGINS)"; sha256sum $(PORT_ROUTE_ODB) constraints/eqm_port.shift.sdc \
+	    flow/scripts/eqm_port_eco.tcl flow/scripts/eqm_port_final_report.tcl; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call port_eco,STEP,MODE,INPUT,OUTPUT) repairs the routed partition in one mode
+port_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eqm_port/config.mk WORK_HOME=$(PORT_FLOW) FLOW_VARIANT=eco \
+    $(ECO_MARGINS) ECO_MODE=$(2) ECO_SDC=$(CURDIR)/constraints/eqm_port.$(2).sdc ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+    RUN_SCRIPT=$(CURDIR)/flow/scripts/eqm_port_eco.tcl RUN_LOG_NAME_STEM=$(1) run \
+    > $(PORT_FINAL)/$(1).log 2>&1 || { tail -n 40 $(PORT_FINAL)/$(1).log; exit 1; }
+
+# The functional repair goes first, and shift then pads the paths that it times alone. A second
+# functional round, in a session of its own, takes the port budgets from the mean clock arrival
+# as the shift repair left it. The kit has one set of extraction rules, so the three corners'
+# SPEF files carry the same wires.
+$(PORT_FINAL_DEF): $(PORT_BUILD)/final.sha
+	rm -rf $(PORT_FINAL) $(PORT_FLOW)/*/asap7/eqm_port/eco
+	mkdir -p $(PORT_FINAL) $(PORT_ECO_RESULTS)
+	cp $(PORT_RESULTS)/5_route.sdc $(PORT_ECO_RESULTS)/5_route.sdc
+	$(call port_eco,5_4_eco_func,func,../base/5_route.odb,5_4_eco_func.odb)
+	$(call port_eco,5_5_eco_shift,shift,5_4_eco_func.odb,5_5_eco_shift.odb)
+	$(call port_eco,5_6_eco_func,func,5_5_eco_shift.odb,5_route.odb)
+	test -s $(PORT_ECO_RESULTS)/5_route.odb
+	grep -h '^eco' $(PORT_FINAL)/5_*_eco_*.log
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eqm_port/config.mk WORK_HOME=$(PORT_FLOW) FLOW_VARIANT=eco \
+	    POST_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/eqm_port_final_report.tcl do-finish do-gds \
+	    > $(PORT_FINAL)/finish.log 2>&1 || { tail -n 40 $(PORT_FINAL)/finish.log; exit 1; }
+	grep '^final' $(PORT_FINAL)/finish.log
+	cp $(PORT_ECO_RESULTS)/6_final.odb $(PORT_FINAL)/eqm_port.odb
+	cp $(PORT_ECO_RESULTS)/6_final.gds $(PORT_FINAL)/eqm_port.gds
+	cp $(PORT_ECO_RESULTS)/6_final.v $(PORT_FINAL)/eqm_port.v
+	for spef in $(PORT_SPEF); do cp $(PORT_ECO_RESULTS)/6_final.spef $$spef; done
+	$(call export_def,$(PORT_FINAL)/eqm_port.odb,$@) > $(PORT_FINAL)/export.log 2>&1
+
 # Placed timing of the partition in each mode, at the slow corner unless TIMING_CORNER is given
 TIMING_CORNER ?= SS
 .PHONY: timing-port
@@ -166,7 +222,7 @@ check-selftest: $(PORT_PLACE_DEF)
 	    echo "check-selftest: $$case fails on $$item as expected"; \
 	done
 
-# Timing views and abstract of the partition, one corner a session, for the top
+# Timing views and abstract of the routed partition, one corner a session, for the top
 PORT_VIEWS := $(PORT_BUILD)/views
 VIEW_CORNERS := SS TT FF
 .PHONY: views-port
@@ -177,11 +233,13 @@ $(PORT_VIEWS)/eqm_port.sdc: constraints/eqm_port.func.sdc
 	mkdir -p $(@D)
 	grep -v 'set_driving_cell' $< > $@
 
-$(PORT_VIEWS)/eqm_port_%.lib: $(PORT_PLACE_DEF) $(PORT_VIEWS)/eqm_port.sdc flow/scripts/write_views.tcl
-	VIEW_ODB=$(PORT_BUILD)/place/eqm_port.odb VIEW_SDC=$(PORT_VIEWS)/eqm_port.sdc VIEW_CORNER=$* \
+$(PORT_VIEWS)/eqm_port_%.lib: $(PORT_FINAL_DEF) $(PORT_VIEWS)/eqm_port.sdc flow/scripts/write_views.tcl
+	VIEW_ODB=$(PORT_FINAL)/eqm_port.odb VIEW_SPEF=$(PORT_FINAL)/eqm_port_$*.spef \
+	    VIEW_SDC=$(PORT_VIEWS)/eqm_port.sdc VIEW_CORNER=$* \
 	    VIEW_LIB=$@ VIEW_LEF=$(if $(filter SS,$*),$(PORT_VIEWS)/eqm_port.lef) \
 	    $(call pnr_script,flow/scripts/write_views.tcl) > $(PORT_VIEWS)/views_$*.log 2>&1 \
 	    || { tail -n 40 $(PORT_VIEWS)/views_$*.log; exit 1; }
+	grep '^view' $(PORT_VIEWS)/views_$*.log
 
 $(PORT_VIEWS)/eqm_port.lef: $(PORT_VIEWS)/eqm_port_SS.lib
 
@@ -196,12 +254,12 @@ early-port: $(PORT_PLACE_DEF)
 early-top: $(TOP_EARLY_INPUT)
 	$(SIGNOFF) run signoff/eqm_top.toml --early $(TOP_EARLY_INPUT)
 
-# Picture of the placed partition
+# Picture of the routed partition
 .PHONY: picture-port
 picture-port: $(PORT_BUILD)/eqm_port.png
-$(PORT_BUILD)/eqm_port.png: $(PORT_PLACE_DEF) flow/scripts/save_picture.tcl
+$(PORT_BUILD)/eqm_port.png: $(PORT_FINAL_DEF) flow/scripts/save_picture.tcl
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT_PLACE_DEF) PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT_FINAL_DEF) PICTURE_PNG=$@ \
 	    openroad -exit -no_init -no_splash flow/scripts/save_picture.tcl > $(PORT_BUILD)/picture.log 2>&1 \
 	    || { tail -n 20 $(PORT_BUILD)/picture.log; exit 1; }
 	test -s $@ || { echo "picture-port: no image written"; tail -n 20 $(PORT_BUILD)/picture.log; exit 1; }

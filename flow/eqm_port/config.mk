@@ -32,6 +32,9 @@ export PDN_TCL = $(FLOW_DIR)/scripts/eqm_port_pdn.tcl
 # Pins go in after the grid, so that they keep clear of its M6 straps
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/eqm_port_pins.tcl
 
+# Wire values
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/eqm_port_rc.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -44,6 +47,9 @@ export SCAN_SYNC_FIRST = *.meta[[]* *.meta$$*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Clock tree and repair
+# SLVT tree buffers keep the partition's own core_clk insertion near 240 ps at SS, which leaves
+# the top its share of the 600 ps
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -1,7 +1,8 @@
 # Timing repair after the clock tree, against port budgets taken from the built tree
+# The wires go first, because the port budgets take the mean clock arrival that they give
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(EQM_SDC)
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
-# Timing view of a placed or routed level at one corner, and its abstract
-# VIEW_ODB, VIEW_SDC, VIEW_CORNER (SS, TT or FF), VIEW_LIB, and VIEW_LEF where the abstract is wanted
+# Timing view of a routed level at one corner, and its abstract
+# VIEW_ODB, VIEW_SPEF, VIEW_SDC, VIEW_CORNER (SS, TT or FF), VIEW_LIB, and VIEW_LEF where the
+# abstract is wanted
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 
@@ -14,9 +15,14 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+report_clock_latency
+puts [format "view %s setup %.2f hold %.2f" $corner [worst_slack -max] [worst_slack -min]]
+foreach clock {core_clk ilk_tx_clk ilk_rx_clk} {
+    puts [format "view %s %s mean insertion %.1f" $corner $clock [mean_clock_arrival $clock]]
+}
 
 # The top balances its tree against the insertion that the view carries, so the source latency
 # stays out of it

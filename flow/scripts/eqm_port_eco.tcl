@@ -1,0 +1,142 @@
+# Timing repair of the routed partition in one mode, run in the flow's variant eco
+# ECO_MODE (func or shift), ECO_SDC, ECO_INPUT and ECO_OUTPUT (databases under RESULTS_DIR),
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+set mode $::env(ECO_MODE)
+
+# The mode's own constraints, with port budgets from the built tree. Each mode has a session of
+# its own, because the crossings that func excludes are timed in shift, where all clocks are in
+# phase.
+# The wires go first, because the port budgets take the mean clock arrival that they give
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Functional bounds in shift
+# Shift times the crossings and the raw link resets like any other path, and its hold repair
+# could stretch them past the one core period that the functional mode allows. The session
+# keeps the functional bounds, with the raw resets' functional arrival, so that hold repair
+# leaves them met.
+if {$mode eq "shift"} {
+    set_input_delay -clock ilk_tx_clk -max 0 [get_ports ilk_tx_rst_n]
+    set_input_delay -clock ilk_rx_clk -max 0 [get_ports ilk_rx_rst_n]
+    foreach {from to} {core_clk ilk_tx_clk ilk_tx_clk core_clk ilk_rx_clk core_clk core_clk ilk_rx_clk} {
+        set_max_delay 1111 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+
+proc report_slack {label} {
+    global mode
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        puts [format "eco %-5s %-6s %-5s setup %8.2f  hold %8.2f" $mode $label $name \
+            [worst_slack -max -corner $name] [worst_slack -min -corner $name]]
+    }
+}
+
+proc worst {min_max} {
+    set slack 1e9
+    foreach corner [sta::corners] {
+        set slack [expr {min($slack, [worst_slack -$min_max -corner [$corner name]])}]
+    }
+    return $slack
+}
+
+# Instances on each net, with their cells and places, to find the nets that the repair touched
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set ends {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend ends "[$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $ends]
+    }
+    return $pins
+}
+
+# Outputs driven straight from logic
+# A scan output that the stitch took from a register's functional net has no buffer of its own.
+set bare_outputs {}
+if {$mode eq "func"} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare_outputs [$port getName]
+            }
+        }
+    }
+}
+puts "eco $mode outputs without a buffer: [llength $bare_outputs]"
+
+report_slack before
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set late [expr {$mode eq "func" && [worst max] < $setup_margin}]
+set early [expr {[worst min] < $hold_margin}]
+if {!$late && !$early && [llength $bare_outputs] == 0} {
+    puts "eco $mode nothing to repair"
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    return
+}
+
+# Repair
+set before [net_pins]
+remove_fillers
+global_route -start_incremental
+foreach name $bare_outputs {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
+        -buffer_name eco_port_buffer -net_name eco_port_net
+}
+# The repair may not move the clock tree, because the port budgets were taken from it
+if {$mode eq "func"} {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement -verbose
+
+# New wires for the nets whose ends were added, moved or resized
+set after [net_pins]
+set touched 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $after $name]} {
+        continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco $mode nets to route again: $touched"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt -verbose 1
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${mode}_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack after
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
