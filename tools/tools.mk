@@ -40,3 +40,14 @@ SIM_VERILATE = $(SIM_EXE) verilate
 # Equivalence: $(EQUIV) DIR TOP CLOCK... proves DIR/net/TOP.v equal to DIR/ref/TOP.v, the two files
 # that $(SYNTH) writes
 EQUIV = tools/equivalence.sh
+
+# Settings of the router for the top's layout
+# Its repair cures nets that neighbours might disturb even where no sign-off aim is set: resets,
+# inputs of blocks and wires over hardened blocks. Such cures have taken 17,000 buffers at a top
+# and overflowed its global route, and no limit of the project asks for them, so the top turns
+# them off from the taps on (the setting is kept in the database). The flow variable
+# PNR_AIM_PARTS does not reach the database in the make flow, so a hook sets it.
+# EQM_ROUTED_REPAIR is the router's own repair of a routed design, for the top's ECO.
+TOP_LAYOUT_SETTINGS = PRE_TAPCELL_TCL=$(CURDIR)/tools/hooks/top_settings.tcl \
+    EQM_ROUTED_REPAIR=$(CURDIR)/tools/hooks/routed_repair.tcl
+TOP_LAYOUT_HOOKS = tools/hooks/top_settings.tcl tools/hooks/routed_repair.tcl
