@@ -88,6 +88,16 @@ set_output_delay {*}$dn -min -50 [get_ports dn_out[*]]
 # ilk_rx_clk flops.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Where the layout flow leaves scan_en open, it also reaches the flops of dn_clk and of the link
+# clocks, which are asynchronous to core_clk, so that these paths are timed as crossings with a
+# window of 1 ps (-477 ps after one of the top's clock trees). They are no crossings, because the
+# enable only moves in shift mode, where every clock port carries the one tester clock, so they
+# are cut here. The sign-off holds the enable constant in both modes and never sees them.
+if {[info exists ::env(EQM_SCAN_FREE)] && $::env(EQM_SCAN_FREE)} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks {dn_clk ilk_tx_clk* ilk_rx_clk*}]
+}
+
 set chain_clocks {0 core_clk core_clk 1 core_clk core_clk 2 core_clk core_clk 3 core_clk core_clk
     4 core_clk core_clk 5 cfg_clk cfg_clk 6 dn_clk dn_clk 7 dn_clk dn_clk}
 foreach link {0 1 2 3} {
