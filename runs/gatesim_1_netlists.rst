@@ -40,7 +40,9 @@ Top, placed at       72      61,528  5 x 965, 109 (cfg_clk) and 2 x 545      shi
 partitions                           chains four times
 ===================  ======  ======  ======================================  =======================
 
-Every chain at both levels holds an even number of flops, so none inverts. The lockup latch of the
+A later database of the top, taken after its clock tree from a layout run still in progress, also
+passed both benches with the final partition, so the clock trees' buffers cause no race in these
+simulations without delays. Every chain at both levels holds an even number of flops, so none inverts. The lockup latch of the
 partition's chain 15 holds no bit and is not counted. The reset run printed the same lines at both
 levels::
 
