@@ -41,10 +41,10 @@ partitions                           chains four times
 ===================  ======  ======  ======================================  =======================
 
 A later database of the top, taken after its clock tree from a layout run still in progress, also
-passed both benches with the final partition, so the clock trees' buffers cause no race in these
-simulations without delays. Every chain at both levels holds an even number of flops, so none inverts. The lockup latch of the
-partition's chain 15 holds no bit and is not counted. The reset run printed the same lines at both
-levels::
+passed both benches with the final partition, so the clock trees' buffers caused no race that these
+benches could see. Every chain at both levels holds an even number of flops, so none inverts. The
+lockup latch of the partition's chain 15 holds no bit and is not counted. The reset run printed the
+same lines at both levels::
 
     reset: resets end at 20.784 ns, checked from 62.352 ns for 200 core cycles
     reset: every control output known from 9.166 ns on
