@@ -286,3 +286,19 @@ ci:
 	$(MAKE) --no-print-directory THREADS=8 early-port
 	$(MAKE) --no-print-directory THREADS=8 synth-top
 	$(MAKE) --no-print-directory THREADS=8 early-top
+
+# Whole sign-off, outside CI: both levels from the sources to GDS and views, the sign-off command on
+# the partition and then on the top, and the project's own checks. Every step after the layout runs
+# even where an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := checks scan-sim-port scan-sim-top reset-sim-port reset-sim-top
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) --no-print-directory THREADS=8 final-port views-port
+	$(MAKE) --no-print-directory THREADS=8 TOP_PORT_LIB=$(PORT_VIEWS)/eqm_port_SS.lib final-top
+	status=0; \
+	$(SIGNOFF) run signoff/eqm_port.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/eqm_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+own-checks: $(OWN_CHECKS)
