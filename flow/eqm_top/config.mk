@@ -14,11 +14,13 @@ export EQM_SDC = $(SDC_FILE)
 export EQM_SCAN_FREE = 1
 
 # Macros: the kit's memories and the partition's views
-PORT_VIEWS ?= $(EQM_BUILD)/eqm_port/views
+export PORT_VIEWS ?= $(EQM_BUILD)/eqm_port/views
 MEMORIES = fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) $(PORT_VIEWS)/eqm_port.lef
 MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PORT_VIEWS)/eqm_port_SS.lib
+PORT_GDS ?= $(EQM_BUILD)/eqm_port/final/eqm_port.gds
+export ADDITIONAL_GDS = $(PORT_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing corners
@@ -68,8 +70,12 @@ export SCAN_MAX_LENGTH = 1000
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Clock tree and repair
+# A skew bound keeps the tree builder from spending skew on timing, which the limits between
+# levels do not leave room for.
+export CTS_ARGS = -repair_clock_nets -max_skew 50
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/eqm_top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/eqm_top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Global route
@@ -78,6 +84,10 @@ export HOLD_SLACK_MARGIN = 15
 # partitions), and the reroute then failed with 571,081 tracks of overflow. Timing is repaired
 # after the clock tree instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Timing ECO on the routed design, ahead of the fillers
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eqm_top_eco.tcl
+export EQM_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -1,5 +1,6 @@
 # eqm_top timing of a saved stage in one mode at one corner: REPORT_ODB, REPORT_MODE (func or shift),
 # REPORT_CORNER (SS, TT or FF), PORT_VIEWS; REPORT_TREE=1 behind the clock tree, with global routes
+# unless REPORT_PARASITICS is placement
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(REPORT_CORNER)
@@ -25,6 +26,13 @@ set ::clock_tree_built $tree
 read_sdc constraints/eqm_top.$mode.sdc
 source $platform/setRC.tcl
 if {$tree} {
+    set_wire_rc -clock -layer M5
+}
+set parasitics [expr {$tree ? "global_routing" : "placement"}]
+if {[info exists ::env(REPORT_PARASITICS)]} {
+    set parasitics $::env(REPORT_PARASITICS)
+}
+if {$parasitics eq "global_routing"} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -1,0 +1,154 @@
+# eqm_top after the clock tree: memories onto the register tree, then timing repair against port
+# budgets taken from the built tree
+
+set block [ord::get_db_block]
+
+proc is_register {master} {
+    expr {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}
+}
+
+# Nets of core_clk's tree ahead of any clock gate, each with its driving buffer, and the top's
+# registers on them
+set tree_nets {}
+set registers {}
+set nets [list [$block findNet core_clk]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[is_register $master]} {
+            lappend registers $iterm
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend tree_nets [list $net [$iterm getInst]]
+        }
+    }
+}
+if {![llength $tree_nets] || ![llength $registers]} {
+    error "eqm_top post-CTS: core_clk has no buffered tree"
+}
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc rising_arrival {iterm} {
+    set vertex [lindex [[sta_pin $iterm] vertices] 0]
+    expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}
+}
+
+# Registers' mean arrival, which the memories aim at
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(EQM_SDC)
+set total 0.0
+foreach iterm $registers {
+    set total [expr {$total + [rising_arrival $iterm]}]
+}
+set target [expr {$total / [llength $registers]}]
+puts [format "eqm_top post-CTS: %d registers on core_clk, mean arrival %.1f ps" [llength $registers] $target]
+
+# Memories
+# Each memory gets a buffer of its own, which stands beside the driver of a tree net and drives the
+# wire to the memory's clock pin, so that the tree itself sees one more pin. Of the nets whose
+# drivers are early enough for the wire, the one that brings the memory's clock nearest the
+# registers' mean arrival is taken. Most memory pins face the bank channel, where few registers
+# stand, so the nearest leaf alone clocked some memories 85 ps after the registers. A net is
+# first judged by its driver's arrival and the distance (0.7 ps/um), and the twenty best are
+# then tried, twice over, so that the second pass sees the loads of the first.
+set memories [dict create]
+foreach iterm $::eqm_memory_clocks {
+    dict lappend memories [$iterm getInst] $iterm
+}
+foreach pass {1 2} {
+    dict for {memory pins} $memories {
+        set box [[lindex $pins 0] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set candidates {}
+        foreach entry $tree_nets {
+            lassign $entry net driver
+            lassign [$driver getLocation] x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+            set estimate [expr {[rising_arrival [$driver findITerm Y]] + 20.0 + 0.7 * $distance}]
+            lappend candidates [list [expr {abs($estimate - $target)}] $net $driver]
+        }
+        set candidates [lrange [lsort -real -index 0 $candidates] 0 19]
+
+        # A buffer and net of the memory's own on the first pass
+        set name [string map {. _} [$memory getName]]
+        set buffer [$block findInst clkbuf_memory_$name]
+        if {$buffer eq "NULL"} {
+            set buffer [odb::dbInst_create $block [[lindex $candidates 0 2] getMaster] clkbuf_memory_$name]
+            set net [odb::dbNet_create $block clknet_memory_$name]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            foreach iterm $pins {
+                $iterm connect $net
+            }
+            $buffer setPlacementStatus PLACED
+        }
+
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate error feed driver
+            lassign [$driver getLocation] x y
+            $buffer setLocation $x $y
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $feed
+            estimate_parasitics -placement
+            set error [expr {abs([rising_arrival [lindex $pins 0]] - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $candidate
+                set best_error $error
+            }
+        }
+        lassign $best error feed driver
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+    }
+}
+global_connect
+detailed_placement
+
+# Arrivals as built, the partitions' at their pins
+estimate_parasitics -placement
+set total 0.0
+foreach iterm $registers {
+    set total [expr {$total + [rising_arrival $iterm]}]
+}
+puts [format "eqm_top post-CTS: registers' mean arrival %.1f ps" [expr {$total / [llength $registers]}]]
+dict for {memory pins} $memories {
+    puts [format "eqm_top post-CTS: %s at %.1f ps" [$memory getName] [rising_arrival [lindex $pins 0]]]
+}
+for {set link 0} {$link < 4} {incr link} {
+    set pin [[$block findInst u_port$link] findITerm core_clk]
+    puts [format "eqm_top post-CTS: u_port$link/core_clk at %.1f ps" [rising_arrival $pin]]
+}
+
+# Repair with the built tree
+# The constraints are read again, because the port budgets follow the registers' mean arrival.
+read_sdc $::env(EQM_SDC)
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+repair_timing_helper
+detailed_placement
+check_placement -verbose
