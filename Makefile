@@ -134,7 +134,7 @@ PORT_ECO_RESULTS := $(PORT_FLOW)/results/asap7/eqm_port/eco
 PORT_FINAL := $(PORT_BUILD)/final
 PORT_FINAL_DEF := $(PORT_FINAL)/eqm_port.def
 PORT_SPEF := $(foreach corner,SS TT FF,$(PORT_FINAL)/eqm_port_$(corner).spef)
-ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+ECO_MARGINS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10
 .PHONY: route-port final-port
 route-port: $(PORT_ROUTE_ODB)
 final-port: $(PORT_FINAL_DEF)
@@ -152,23 +152,24 @@ $(PORT_BUILD)/final.sha: $(PORT_ROUTE_ODB) FORCE
 	    flow/scripts/eqm_port_eco.tcl flow/scripts/eqm_port_final_report.tcl; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# $(call port_eco,STEP,MODE,INPUT,OUTPUT) repairs the routed partition in one mode
+# $(call port_eco,STEP,MODE,CORNERS,REPAIR,INPUT,OUTPUT) repairs the routed partition in one mode
 port_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eqm_port/config.mk WORK_HOME=$(PORT_FLOW) FLOW_VARIANT=eco \
-    $(ECO_MARGINS) ECO_MODE=$(2) ECO_SDC=$(CURDIR)/constraints/eqm_port.$(2).sdc ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+    CORNERS='$(3)' $(ECO_MARGINS) ECO_MODE=$(2) ECO_REPAIR=$(4) \
+    ECO_SDC=$(CURDIR)/constraints/eqm_port.$(2).sdc ECO_INPUT=$(5) ECO_OUTPUT=$(6) \
     RUN_SCRIPT=$(CURDIR)/flow/scripts/eqm_port_eco.tcl RUN_LOG_NAME_STEM=$(1) run \
     > $(PORT_FINAL)/$(1).log 2>&1 || { tail -n 40 $(PORT_FINAL)/$(1).log; exit 1; }
 
-# The functional repair goes first, and shift then pads the paths that it times alone. A second
-# functional round, in a session of its own, takes the port budgets from the mean clock arrival
-# as the shift repair left it. The kit has one set of extraction rules, so the three corners'
-# SPEF files carry the same wires.
+# The functional repair goes first. Shift then pads the paths that it times by itself:
+# crossings, raw resets and the link inputs with their tester skew. A last functional round
+# mends setup and keeps every hold cell. The kit has one set of extraction rules, so the three
+# corners' SPEF files carry the same wires.
 $(PORT_FINAL_DEF): $(PORT_BUILD)/final.sha
 	rm -rf $(PORT_FINAL) $(PORT_FLOW)/*/asap7/eqm_port/eco
 	mkdir -p $(PORT_FINAL) $(PORT_ECO_RESULTS)
 	cp $(PORT_RESULTS)/5_route.sdc $(PORT_ECO_RESULTS)/5_route.sdc
-	$(call port_eco,5_4_eco_func,func,../base/5_route.odb,5_4_eco_func.odb)
-	$(call port_eco,5_5_eco_shift,shift,5_4_eco_func.odb,5_5_eco_shift.odb)
-	$(call port_eco,5_6_eco_func,func,5_5_eco_shift.odb,5_route.odb)
+	$(call port_eco,5_4_eco_func,func,slow fast,both,../base/5_route.odb,5_4_eco.odb)
+	$(call port_eco,5_5_eco_shift,shift,slow fast,hold,5_4_eco.odb,5_5_eco.odb)
+	$(call port_eco,5_6_eco_func,func,slow fast,setup,5_5_eco.odb,5_route.odb)
 	test -s $(PORT_ECO_RESULTS)/5_route.odb
 	grep -h '^eco' $(PORT_FINAL)/5_*_eco_*.log
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eqm_port/config.mk WORK_HOME=$(PORT_FLOW) FLOW_VARIANT=eco \

@@ -1,12 +1,13 @@
-# Timing repair of the routed partition in one mode, run in the flow's variant eco
-# ECO_MODE (func or shift), ECO_SDC, ECO_INPUT and ECO_OUTPUT (databases under RESULTS_DIR),
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+# Timing repair of the routed partition in one mode and corner, run in the flow's variant eco
+# ECO_MODE (func or shift), ECO_REPAIR (setup, hold or both), ECO_SDC, ECO_INPUT and ECO_OUTPUT
+# (databases under RESULTS_DIR), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set mode $::env(ECO_MODE)
+set repair $::env(ECO_REPAIR)
 
 # The mode's own constraints, with port budgets from the built tree. Each mode has a session of
 # its own, because the crossings that func excludes are timed in shift, where all clocks are in
@@ -28,6 +29,21 @@ if {$mode eq "shift"} {
     foreach {from to} {core_clk ilk_tx_clk ilk_tx_clk core_clk ilk_rx_clk core_clk core_clk ilk_rx_clk} {
         set_max_delay 1111 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     }
+
+    # The core ports have the same hold budgets in both modes, and the functional rounds pad them
+    set core_inputs [get_ports {enq_valid enq_channel[*] enq_first[*] enq_cells[*] enq_bytes[*] enq_error
+        rd_ready rd_rvalid rd_rdata[*] fr_ready lk_rvalid lk_rnext[*] lk_rend lk_rbytes[*] lk_rerror
+        reg_valid reg_write reg_addr[*] reg_wdata[*] core_rst_n}]
+    set core_outputs [get_ports {enq_full[*] rd_valid rd_addr[*] rd_free fr_valid fr_addr[*]
+        lk_valid lk_addr[*] reg_rvalid reg_rdata[*]}]
+    set_false_path -hold -from $core_inputs
+    set_false_path -hold -to $core_outputs
+
+    # The link inputs get 15 ps more hold margin than the rest, because with both corners in one
+    # session their checks read up to 12 ps better than at the fast corner alone
+    set_input_delay -clock ilk_rx_clk -min -75 [get_ports {xoff_calendar[*] xoff_valid}]
+    set_input_delay -clock ilk_tx_clk -min -75 [get_ports ilk_tx_rst_n]
+    set_input_delay -clock ilk_rx_clk -min -75 [get_ports ilk_rx_rst_n]
 }
 
 proc report_slack {label} {
@@ -37,6 +53,7 @@ proc report_slack {label} {
         puts [format "eco %-5s %-6s %-5s setup %8.2f  hold %8.2f" $mode $label $name \
             [worst_slack -max -corner $name] [worst_slack -min -corner $name]]
     }
+    report_checks -path_delay min_max -format end -group_path_count 3
 }
 
 proc worst {min_max} {
@@ -85,8 +102,8 @@ puts "eco $mode outputs without a buffer: [llength $bare_outputs]"
 report_slack before
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set late [expr {$mode eq "func" && [worst max] < $setup_margin}]
-set early [expr {[worst min] < $hold_margin}]
+set late [expr {$repair ne "hold" && $mode eq "func" && [worst max] < $setup_margin}]
+set early [expr {$repair ne "setup" && [worst min] < $hold_margin}]
 if {!$late && !$early && [llength $bare_outputs] == 0} {
     puts "eco $mode nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
@@ -95,20 +112,43 @@ if {!$late && !$early && [llength $bare_outputs] == 0} {
 
 # Repair
 set before [net_pins]
+set old_cells [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 remove_fillers
 global_route -start_incremental
 foreach name $bare_outputs {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
         -buffer_name eco_port_buffer -net_name eco_port_net
 }
-# The repair may not move the clock tree, because the port budgets were taken from it
-if {$mode eq "func"} {
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
-} else {
+# Hold cells stay as they are in a setup repair, because it sees one corner and one mode and
+# would take out the padding that the others need. The repair may not move the clock tree
+# either, because the port budgets were taken from it.
+if {$repair eq "setup"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+} elseif {$repair eq "hold"} {
     repair_timing -hold -hold_margin $hold_margin
+} else {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 }
 detailed_placement
 check_placement -verbose
+
+# New hold cells
+# A later repair in another mode or corner would take them out as buffers that do not pay.
+if {$repair eq "hold"} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getName] ni $old_cells} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "eco $mode new cells kept from later repairs: $kept"
+}
 
 # New wires for the nets whose ends were added, moved or resized
 set after [net_pins]
