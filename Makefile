@@ -13,7 +13,8 @@ TOP_BUILD := $(BUILD)/eqm_top
 SIGNOFF := signoff
 
 # Sources
-KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 LIB_RTL := rtl/eqm_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 PORT_RTL := $(LIB_RTL) $(sort $(wildcard rtl/port/*.sv))
 TOP_RTL := $(PORT_RTL) $(sort $(wildcard rtl/mem/*.sv rtl/top/*.sv))

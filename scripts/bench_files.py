@@ -31,9 +31,10 @@ def main():
     for macro in signoff.get("macro", []):
         files.extend(expand(macro.get("model", [])))
 
-    # The RTL instantiates the kit's reset flop and clock gate by name
+    # The RTL instantiates the kit's reset flop, clock gate and test-mode reset gate by name
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    files.extend(expand([f"{flow_home}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"]))
+    cells = f"{flow_home}/platforms/asap7/verilog/stdcell"
+    files.extend(expand([f"{cells}/asap7sc7p5t_SEQ_RVT_TT_220101.v", f"{cells}/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]))
 
     files.extend(name for name in expand(design["files"][1:]) if name not in files)
     files.extend(expand(design["bench"]["files"]))
