@@ -274,8 +274,11 @@ from that bench run. An entry names only what its run checks, and says what is s
        through a synchronizer that no reset clears. It stays asserted until the write side has seen the
        read side in reset, so a read side whose clock was stopped resets itself when the clock starts
        and sends idle lines while the level is set. The specification gives the scheme under Resets.
-     - Open. Testbench case to come. core_reset still stops a link clock through a core reset only
-       with the TX reset applied before the clock starts.
+     - Fixed in the RTL. core_reset stops link 1's TX clock under a backlog through a core reset, with
+       no TX reset. It checks that the TX side reports not running while the clock is stopped, that
+       the lines of the third to sixth edges after the restart are idle, that no burst from before the
+       reset follows, and that the waiting packets go out once the link runs by itself. The way back
+       with a TX reset before the clock starts is still run on link 0.
    * - R3-3
      - Packet P of channel c goes out as B1 (256 bytes, SOP) and B2 (44 bytes, end). B1 reaches the
        wire, B2 is picked, and the TX reset asserts before B2 is written. Every burst picked before the
@@ -310,8 +313,11 @@ from that bench run. An entry names only what its run checks, and says what is s
      - Built: a cell that carries cell_eop is never cut and ends its packet normally, without the
        error flag and without a count. The specification states the rule under Admission and the cut
        rule.
-     - Open. Testbench case to come. pool passes on the changed ingress, but its model lets a packet
-       whose end cell met a low pool end either way, so it does not tell the two rules apart.
+     - Fixed in the RTL. protocol sends two-cell packets on 32 queues whose end cells arrive with the
+       pool below the floor, and checks that they end with a good end of packet, that CUT_COUNT counts
+       only the other 128 packets, which were cut, and that a later cell of each of the 32 queues that
+       is not a start cell counts in DROP_RESET. The testbench's model fails an error end after a cell
+       that carried cell_eop in every run.
    * - R3-6
      - Packet P1 is open in queue q when P2 arrives with a start, a middle and an end cell. P2's start
        cell becomes P1's error end, and P2's later cells are dropped without a count. CUT_COUNT counts

@@ -994,9 +994,10 @@ internal signals, which the testbench does not reach, so they are not written.
    * - a reserve of only the number of queues, or a free count older than the reserve allows
      - interleaved long packets on many queues until the pool is at the reserve, then continuation cells
        on every open queue in consecutive cycles, with RESERVE programmed below 264
-     - protocol: RESERVE at 100 and all 160 valid queues opened in XOFF, fed a cell each in turn until
-       every open packet has taken its cut cell. FREE_COUNT must end below 264 by at most one cell per
-       open packet and 8 more, and CUT_COUNT must count all 160.
+     - protocol: RESERVE at 100 and all 160 valid queues opened in XOFF. 128 of them are fed a cell
+       each in turn until every one has taken its cut cell, and then the other 32 take their end cells.
+       FREE_COUNT must end below 264 by at most one cell per open packet and 8 more, and CUT_COUNT must
+       count the 128 cut packets.
    * - a bypass from the write stage only, or of the whole word
      - cells of one queue at gaps of 0, 1 and 2 cycles, and queues 2k, 2k+1, 2k at gaps of 1 and 0
        cycles with packets of two and three cells
