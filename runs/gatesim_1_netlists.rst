@@ -42,9 +42,9 @@ partitions                           chains four times
 
 A later database of the top, taken after its clock tree from a layout run still in progress, also
 passed both benches with the final partition, so the clock trees' buffers caused no race that these
-benches could see. Every chain at both levels holds an even number of flops, so none inverts. The
-lockup latch of the partition's chain 15 holds no bit and is not counted. The reset run printed the
-same lines at both levels::
+benches could see. The partition's chains hold an even number of flops and the top's own chains an
+odd number, so only the top's own chains invert. The lockup latch of the partition's chain 15 holds
+no bit and is not counted. The reset run printed the same lines at both levels::
 
     reset: resets end at 20.784 ns, checked from 62.352 ns for 200 core cycles
     reset: every control output known from 9.166 ns on
@@ -63,8 +63,9 @@ gate_reset_sync_tied       both asynchronous flops of the TX-side link reset  tx
                            synchronizer with RESETN tied high                 cycles
 =========================  =================================================  ===============================
 
-The inverting case was checked once by hand: the netlist of gate_scan_flop_cut with a chain report
-that leaves the cut flop out passes, with chain 3 as 895 flops, inverting.
+An inverting chain of the partition was also checked once by hand: the netlist of
+gate_scan_flop_cut with a chain report that leaves the cut flop out passes, with chain 3 as 895
+flops, inverting.
 
 The sign-off's netlist simulation
 ---------------------------------
