@@ -50,4 +50,5 @@ EQUIV = tools/equivalence.sh
 # EQM_ROUTED_REPAIR is the router's own repair of a routed design, for the top's ECO.
 TOP_LAYOUT_SETTINGS = PRE_TAPCELL_TCL=$(CURDIR)/tools/hooks/top_settings.tcl \
     EQM_ROUTED_REPAIR=$(CURDIR)/tools/hooks/routed_repair.tcl
-TOP_LAYOUT_HOOKS = tools/hooks/top_settings.tcl tools/hooks/routed_repair.tcl
+TOP_PLACE_HOOKS = tools/hooks/top_settings.tcl
+TOP_FINAL_HOOKS = tools/hooks/routed_repair.tcl
