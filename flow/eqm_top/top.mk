@@ -37,7 +37,7 @@ place-top: $(TOP_WORK)/place/eqm_top.def
 
 $(TOP_WORK)/place.sha: $(TOP_NETLIST) FORCE
 	$(call digest,$(TOP_NETLIST) constraints/eqm_top.func.sdc constraints/eqm_top.shift.sdc \
-	    flow/eqm_top/config.mk tools/tools.mk $(TOP_LAYOUT_HOOKS) $(TOP_PLACE_SCRIPTS) $(TOP_VIEW_FILES))
+	    flow/eqm_top/config.mk tools/tools.mk $(TOP_PLACE_HOOKS) $(TOP_PLACE_SCRIPTS) $(TOP_VIEW_FILES))
 $(TOP_WORK)/place/eqm_top.def: $(TOP_WORK)/place.sha
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/place
 	mkdir -p $(TOP_WORK)/place
@@ -95,7 +95,7 @@ TOP_FINAL = $(TOP_WORK)/final
 final-top: $(TOP_FINAL)/eqm_top.gds
 
 $(TOP_WORK)/final.sha: $(TOP_WORK)/route/eqm_top.def FORCE
-	$(call digest,$(TOP_WORK)/route.sha $(TOP_FINAL_SCRIPTS) $(TOP_PORT_GDS))
+	$(call digest,$(TOP_WORK)/route.sha $(TOP_FINAL_HOOKS) $(TOP_FINAL_SCRIPTS) $(TOP_PORT_GDS))
 $(TOP_FINAL)/eqm_top.gds: $(TOP_WORK)/final.sha
 	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_LOGS)/5_3_*
 	$(call top_clean,6)
