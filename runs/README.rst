@@ -19,6 +19,12 @@ port-3  as port-2, lockup latch supplies connected    detailed placement,       
 port-4  40 channels, 20 FIFO lines, 131.9 x 131.8 um  detailed placement,           -15.9     -21.5      -28.0 (shift)          0.0992    not routed  10,153 (60%)
                                                       check-port passed   
 port-5  as port-4, RTL at commit 101a2ec              detailed placement            -21.4     -78.7      -51.4 (shift)          not read  not routed  10,207 (61%)
+port-6  58,522 cells (06bbde8), stock clock tree      routed, no ECO, sign-off      +6.4      0          -206.9 (shift)         18        0 (router)  11,144 (66%)
+                                                                                                                                tracks
+port-7  as port-6, SLVT tree, M5 clock wires, ECO     routed, sign-off              -14.7     -58.5      +8.6 (shift)           not kept  0 (router)  10,988 (65%)
+        in func then shift
+port-8  58,630 cells (8f5400c), ECO in func, shift    routed (final-port),          +3.9      0          +3.6 (func)            43        0 (router)  11,008 (65%)
+        and func again                                sign-off slack passed                                                     tracks
 ======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
