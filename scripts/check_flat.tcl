@@ -131,16 +131,46 @@ read_sdc $sdc
 rename source {}
 rename tcl_source source
 set_propagated_clock [all_clocks]
+
+# The partition's own crossings, which its SDC gives in its own names, for each instance with its
+# link's clocks and resets. These copy the crossings section of constraints/eqm_port.func.sdc and
+# must follow it. The shift mode times every clock as one tester clock and has no crossings.
+if {$mode eq "func"} {
+    foreach partition $partitions {
+        set link [string range $partition end end]
+        foreach {from to} [list core_clk ilk_tx_clk$link ilk_tx_clk$link core_clk ilk_rx_clk$link core_clk core_clk ilk_rx_clk$link] {
+            set_max_delay 1111 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+        set reset_pins [get_pins -of_objects [get_cells "$partition/*" -filter "ref_name == DFFASRHQNx1_ASAP7_75t_R"] \
+            -filter "direction == input"]
+        set_max_delay 1111 -ignore_clock_latency -from [get_ports "ilk_tx_rst_n$link ilk_rx_rst_n$link"] -to $reset_pins
+    }
+}
 puts "check_flat: $mode $corner, partitions $partitions, [llength [all_registers -clock_pins]] register clock pins"
 
-# Parasitics on every driven net
-tee -variable annotation {report_parasitic_annotation}
+# Parasitics on every net that has a load. The memories' unused outputs and the full adders' unused
+# carry outputs drive nets with no load, which the extraction leaves out.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     give_up "unparsed parasitic annotation report: $annotation"
 }
-result parasitics/$mode/$corner [expr {$unannotated == 0 && $partial == 0}] \
-    "$unannotated drivers without parasitics, $partial partly annotated"
+set listed [lmap line [split $annotation "\n"] {expr {[regexp {^\s+(\S+)$} $line -> name] ? $name : [continue]}}]
+if {[llength $listed] != $unannotated + $partial} {
+    give_up "the parasitic annotation report lists [llength $listed] drivers for [expr {$unannotated + $partial}]"
+}
+set missing {}
+foreach name $listed {
+    set driver [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend missing $name
+    }
+}
+result parasitics/$mode/$corner [expr {![llength $missing]}] \
+    "[llength $missing] loaded nets without full parasitics[expr {[llength $missing] ? ", driven from [lrange $missing 0 4]" : ""}], [expr {$unannotated + $partial - [llength $missing]}] drivers without a load left out"
 
 if {"timing" in $items} {
     # Setup and hold, recovery and removal included

@@ -333,6 +333,9 @@ if {[target keep_outs] ne ""} {
     set keep_outs [expr {[llength [$block getBlockages]] + [llength [$block getObstructions]]}]
     result keep_outs [expr {$keep_outs == [target keep_outs]}] \
         "$keep_outs placement and routing blockages, expected [target keep_outs]"
+} elseif {$wired && ![llength [$block getBlockages]]} {
+    # The halos are soft placement blockages, which the routed layout no longer carries
+    puts "NONE keep_outs: the routed layout keeps no placement blockages, so the halos are judged on the placed layout only"
 } else {
     set bare {}
     foreach inst $macros {
@@ -611,7 +614,7 @@ proc scan_next {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
             lappend found {*}[scan_next [[$inst findITerm Y] getNet]]
         }
     }

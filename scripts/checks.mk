@@ -111,20 +111,20 @@ CHECKS_CASES := cells_hold_heavy.def:hold_buffers/eqm_port/SS:cells cells_slvt_h
     eqm_top.func.late_clock.sdc:insertion/core_clk/SS:flat eqm_top.func.slew_limit.sdc:clock_slew/func/SS:flat
 checks-selftest:
 	mkdir -p $(SELFTEST)
-	status=0; \
+	@status=0; \
 	for entry in $(CHECKS_CASES); do \
 	    case=$${entry%%:*}; rest=$${entry#*:}; item=$${rest%:*}; kind=$${rest##*:}; log=$(SELFTEST)/$$case.log; \
 	    if [ $$kind = cells ]; then \
 	        CELLS_LEVEL=eqm_port CELLS_DEF=tests/cases/$$case CELLS_LEFS= CELLS_TABLE=$(SELFTEST)/$$case.txt \
-	            openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_cells.tcl > $$log 2>&1; \
+	            openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_cells.tcl > $$log 2>&1 || true; \
 	    elif [ $$kind = floorplan ]; then \
 	        CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=eqm_top CHECK_CONFIG=tests/cases/$$case \
-	            openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; \
+	            openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1 || true; \
 	    else \
 	        FLAT_MODE=func FLAT_CORNER=SS FLAT_ITEMS="timing clocks slew" FLAT_SDC=tests/cases/$$case \
 	        FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
 	        FLAT_TOP_SPEF=$(subst CORNER,SS,$(FLAT_TOP_SPEF)) FLAT_PORT_SPEF=$(subst CORNER,SS,$(FLAT_PORT_SPEF)) \
-	            $(call pnr_script,scripts/check_flat.tcl) > $$log 2>&1; \
+	            $(call pnr_script,scripts/check_flat.tcl) > $$log 2>&1 || true; \
 	    fi; \
 	    if grep -q "^FAIL $$item:" $$log; then \
 	        echo "checks-selftest: $$case fails on $$item as expected"; \
