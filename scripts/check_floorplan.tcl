@@ -30,6 +30,7 @@ set targets {
             north {dn_in* dn_clk dn_rst_n}
             south {dn_out*}
         }
+        matching {dn_in dn_out}
         grid_layer M9 top_layer M7 bottom_layers {M1 M2}
         macros 22 partitions 4 partition_gap 12.0
         facing {fakeram7_256x256 channel fakeram7_256x32 east fakeregfile_128x64 west}
@@ -241,6 +242,30 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {![llength $misplaced]}] \
     "[join [lmap {side count} $counts {expr {$count ? "$count $side" : [continue]}}] {, }][expr {[llength $misplaced] ? ", off their edge: [lrange $misplaced 0 9]" : ""}]"
+
+# Buses whose bit i must face each other across the die, at the same x and on the same layer
+if {[target matching] ne ""} {
+    lassign [target matching] first second
+    proc pin_place {name} {
+        global block
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+            return ""
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [[$box getTechLayer] getName]
+    }
+    set bits 0
+    set apart {}
+    while {[set place [pin_place "$first\[$bits\]"]] ne ""} {
+        if {$place ne [pin_place "$second\[$bits\]"]} {
+            lappend apart $bits
+        }
+        incr bits
+    }
+    result pin_order [expr {$bits > 0 && ![llength $apart]}] \
+        "$bits bits of $first and $second at the same x and layer[expr {[llength $apart] ? ", not bits [lrange $apart 0 9]" : ""}]"
+}
 
 # Supply pins on the supply layer only, where the level has them
 set supply_layer [target supply_layer]
