@@ -22,9 +22,9 @@ Results
 -------
 
 The partition was simulated as placed, from netlists written from two placed databases, and as
-routed, from its final netlist. The top was simulated as placed, with the partition's placed and
-then its final netlist in each of the four instances. No final top netlist existed yet. The times
-in the table are those of the databases, on 24 December.
+routed, from its final netlist. The top was simulated as placed and as routed, with the partition's
+final netlist in each of the four instances. The times in the table are those of the databases, on
+24 December.
 
 ===================  ======  ======  ======================================  =======================
 Netlist              Chains  Flops   Chain lengths                           Result
@@ -38,7 +38,17 @@ at 03:38
 Top, placed at       72      61,528  5 x 965, 109 (cfg_clk) and 2 x 545      shift and reset pass
 01:34, final                         (dn_clk), then the final partition's
 partitions                           chains four times
+Top, final at 04:23  72      61,528  as above                                shift at every
+                                                                             length and polarity,
+                                                                             order fails on chains
+                                                                             0 to 7, reset passes
 ===================  ======  ======  ======================================  =======================
+
+The final top netlist shifted every chain at its reported length and polarity, but the order check
+failed on the top's eight own chains. The only chain report left by then belonged to a placement
+restarted three minutes after that netlist was written, and a trace of chain 0 from scan_in[0]
+through the netlist agreed with it at 6 of the first 124 positions. The benches now take the chain
+report from beside the final netlist where the layout keeps a copy.
 
 A later database of the top, taken after its clock tree from a layout run still in progress, also
 passed both benches with the final partition, so the clock trees' buffers caused no race that these
@@ -74,29 +84,36 @@ The sign-off's gatesim check (``signoff run ... --only gatesim``) runs the testb
 from three random starts and from all ones. Every run failed, from some random starts only, on an
 RTL assertion in the first clock cycles:
 
-===========================  ===========================  ===============================================
+===========================  ===========================  =================================================
 Level and netlist            Starts that fail             First failure
-===========================  ===========================  ===============================================
+===========================  ===========================  =================================================
 eqm_port, synthesized        seed3, every run             eqm_ingress spare bits of tail_read, first edge
 eqm_port, final              seed3, every run             the same
-eqm_top, synthesized         seed1 to seed3, every run    eqm_xoff_sync a_sent_frozen, first rx_clk edges
-eqm_top, final               not run, no final DEF        error: no file build/eqm_top/final/eqm_top.def
-===========================  ===========================  ===============================================
+eqm_top, synthesized         seed1 to seed3, every run    eqm_xoff_sync a_sent_frozen, first rx_clk edges,
+                                                          later eqm_tx_fifo a_no_write_waiting at the
+                                                          first core edge
+eqm_top, final               seed1 to seed3, every run    as the top's synthesized netlist
+===========================  ===========================  =================================================
 
-The assertions are disabled while their reset is 1 or unknown, which covers a four-state start.
-From a random two-state start the synchronizers' timed flops and the registered copies after them
-read "released" for the first two or three edges, while the state that the assertions judge is
-random. A probe bound into eqm_ingress showed ``rst=0 s2=1 rdata=fc6cc93a440ace9f`` at time 0 of
-the failing start. The failures come from the RTL's assertions and not from the netlists, and the
-final netlist fails in no other way. With
-the testbench's assertions switched off from power-on until the core reset has been held for 8
+The assertions are disabled while their reset is 1 or unknown, which covers a four-state start. From
+a random two-state start the synchronizers' timed flops and the registered copies after them read
+"released" for the first two or three edges, while the state that the assertions judge is random. A
+probe bound into eqm_ingress showed ``rst=0 s2=1 rdata=fc6cc93a440ace9f`` at time 0 of the failing
+start. The failures come from the RTL's assertions and not from the netlists, and the final netlists
+fail in no other way. The later runs had twelve testbench runs, and the top's first failure moved
+with the RTL of its partitions.
+
+With the testbench's assertions switched off from power-on until the core reset has been held for 8
 cycles, the sign-off's own builds passed every run from the failing starts in a scratch copy: 12 of
-12 on the partition's final netlist, and 33 of 33 (11 runs, three starts) on the top's synthesized
-netlist. That change belongs to the testbench and is not made here, so the check still fails.
+12 on the partition's final netlist, 33 of 33 (11 runs, three starts) on the top's synthesized
+netlist and 36 of 36 (12 runs, three starts) on the top's final netlist. That change belongs to the
+testbench and is not made here, so the check still fails. The first run of each level started before
+its final DEF was written and reported it missing, with no final netlist built or run.
 
 Not checked
 -----------
 
 The scan runs shift only. Capture is not simulated, and no pattern of a test generator has been
-run. All runs are without delays, so they say nothing on timing. The top has been simulated only as
-placed. The reset run judges no data output and does not check the values of the control outputs.
+run. All runs are without delays, so they say nothing on timing. The order of the top's own chains
+in its final netlist is unchecked, because no chain report of that layout was kept. The reset run
+judges no data output and does not check the values of the control outputs.
