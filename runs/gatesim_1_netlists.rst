@@ -34,7 +34,7 @@ at 00:38                                                                     che
 Partition, placed    16      13,876  14 x 896, 890, 442                      shift and reset pass
 at 03:33
 Partition, final     16      13,876  14 x 896, 890, 442                      shift and reset pass
-at 03:38
+at 03:38 and 04:14                                                           both times
 Top, placed at       72      61,528  5 x 965, 109 (cfg_clk) and 2 x 545      shift and reset pass
 01:34, final                         (dn_clk), then the final partition's
 partitions                           chains four times
