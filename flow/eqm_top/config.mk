@@ -88,6 +88,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Timing ECO on the routed design, ahead of the fillers
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eqm_top_eco.tcl
 export EQM_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export EQM_SHIFT_SDC = $(PROJECT_DIR)/constraints/eqm_top.shift.sdc
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -4,6 +4,19 @@
 set_propagated_clock [all_clocks]
 source $::env(EQM_ROUTED_REPAIR)
 
+# Shift mode
+# Shift gives the inputs no hold budget beyond the tester's (a minimum delay of 0, against 60 ps
+# on the cell bus in functional mode), and its hold is repaired in a round of its own. The
+# functional exceptions stay in force, so that this round keeps the raw resets' bounds. A last
+# functional round then takes back what the shift round cost, with the scan enable open again as
+# the layout flow leaves it.
+set ::clock_tree_built 1
+read_sdc $::env(EQM_SHIFT_SDC)
+source $::env(EQM_ROUTED_REPAIR)
+read_sdc $::env(EQM_SDC)
+unset_case_analysis [get_ports scan_en]
+source $::env(EQM_ROUTED_REPAIR)
+
 # Timing as the ECO leaves it
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 report_worst_slack -max -digits 1

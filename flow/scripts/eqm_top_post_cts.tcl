@@ -65,13 +65,16 @@ set target [expr {$total / [llength $registers]}]
 puts [format "eqm_top post-CTS: %d registers on core_clk, mean arrival %.1f ps" [llength $registers] $target]
 
 # Memories
-# Each memory gets a buffer of its own, which stands beside the driver of a tree net and drives the
-# wire to the memory's clock pin, so that the tree itself sees one more pin. Of the nets whose
-# drivers are early enough for the wire, the one that brings the memory's clock nearest the
-# registers' mean arrival is taken. Most memory pins face the bank channel, where few registers
-# stand, so the nearest leaf alone clocked some memories 85 ps after the registers. A net is
-# first judged by its driver's arrival and the distance (0.7 ps/um), and the twenty best are
-# then tried, twice over, so that the second pass sees the loads of the first.
+# Each memory gets two buffers of its own: one beside the driver of a tree net, which drives the
+# long wire, and one at the memory's clock pin, which keeps its edge sharp. The tree net is the one
+# that brings the memory's clock nearest the registers' mean arrival. Most memory pins face the
+# bank channel, where few registers stand, so the nearest leaf alone clocked some memories 85 ps
+# after the registers. One buffer at the pin put the long wire on the tree and clocked a memory
+# 169 ps late, and one beside the driver left 188 ps of slew at the pin (SS). The twelve nets whose
+# driver's arrival and distance (0.5 ps/um) promise the nearest arrival are tried, and the twelve
+# nearest of those that arrive 40 ps before the mean, twice over, so that the second pass sees the
+# loads of the first. The second set serves the memories far from the registers, which the first
+# had clocked up to 121 ps late.
 set memories [dict create]
 foreach iterm $::eqm_memory_clocks {
     dict lappend memories [$iterm getInst] $iterm
@@ -81,37 +84,50 @@ foreach pass {1 2} {
         set box [[lindex $pins 0] getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set candidates {}
+        set by_estimate {}
+        set early {}
         foreach entry $tree_nets {
             lassign $entry net driver
             lassign [$driver getLocation] x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-            set estimate [expr {[rising_arrival [$driver findITerm Y]] + 20.0 + 0.7 * $distance}]
-            lappend candidates [list [expr {abs($estimate - $target)}] $net $driver]
+            set arrival [rising_arrival [$driver findITerm Y]]
+            set estimate [expr {$arrival + 40.0 + 0.5 * $distance}]
+            lappend by_estimate [list [expr {abs($estimate - $target)}] $net $driver]
+            if {$arrival < $target - 40.0} {
+                lappend early [list $distance $net $driver]
+            }
         }
-        set candidates [lrange [lsort -real -index 0 $candidates] 0 19]
+        set candidates [concat [lrange [lsort -real -index 0 $by_estimate] 0 11] \
+            [lrange [lsort -real -index 0 $early] 0 11]]
 
-        # A buffer and net of the memory's own on the first pass
+        # Buffers and nets of the memory's own on the first pass
         set name [string map {. _} [$memory getName]]
-        set buffer [$block findInst clkbuf_memory_$name]
-        if {$buffer eq "NULL"} {
-            set buffer [odb::dbInst_create $block [[lindex $candidates 0 2] getMaster] clkbuf_memory_$name]
+        set head [$block findInst clkbuf_memory_head_$name]
+        if {$head eq "NULL"} {
+            set master [[lindex $candidates 0 2] getMaster]
+            set head [odb::dbInst_create $block $master clkbuf_memory_head_$name]
+            set tail [odb::dbInst_create $block $master clkbuf_memory_$name]
+            set wire [odb::dbNet_create $block clknet_memory_wire_$name]
             set net [odb::dbNet_create $block clknet_memory_$name]
+            $wire setSigType CLOCK
             $net setSigType CLOCK
-            [$buffer findITerm Y] connect $net
+            [$head findITerm Y] connect $wire
+            [$tail findITerm A] connect $wire
+            [$tail findITerm Y] connect $net
             foreach iterm $pins {
                 $iterm connect $net
             }
-            $buffer setPlacementStatus PLACED
+            $tail setLocation $pin_x $pin_y
+            $tail setPlacementStatus PLACED
+            $head setPlacementStatus PLACED
         }
 
         set best ""
         foreach candidate $candidates {
             lassign $candidate error feed driver
-            lassign [$driver getLocation] x y
-            $buffer setLocation $x $y
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $feed
+            $head setLocation {*}[$driver getLocation]
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect $feed
             estimate_parasitics -placement
             set error [expr {abs([rising_arrival [lindex $pins 0]] - $target)}]
             if {$best eq "" || $error < $best_error} {
@@ -120,10 +136,9 @@ foreach pass {1 2} {
             }
         }
         lassign $best error feed driver
-        lassign [$driver getLocation] x y
-        $buffer setLocation $x $y
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
+        $head setLocation {*}[$driver getLocation]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $feed
     }
 }
 global_connect
