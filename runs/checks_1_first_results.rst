@@ -128,6 +128,31 @@ The top's core tree clocks the tail memory at 178.5 ps and partition 3's registe
 683.2 ps, which is the 504.7 ps of skew across levels. The clock tree of this top was not balanced
 against the partitions' own insertion.
 
+The flat sessions run in the router's timer, about 20 seconds each. To see that it agrees with
+OpenSTA, the functional mode at SS was timed once more in sta from the same script and inputs
+(with sta's command for capturing a report in place of the router's), which took 16 minutes. Both
+name the same worst paths across the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - func, SS
+     - Router's timer
+     - OpenSTA
+   * - setup WNS
+     - -172.3 ps
+     - -168.8 ps
+   * - setup TNS
+     - -34,188.1 ps
+     - -31,817.5 ps
+   * - hold WNS
+     - +26.5 ps
+     - +26.6 ps
+   * - worst boundary hold
+     - +35.8 ps
+     - +35.9 ps
+
 Not judged or not run
 ---------------------
 
@@ -140,8 +165,6 @@ Not judged or not run
   only (all 22 macros have one there).
 - The hold-buffer table gives one figure for all three corners, because one database holds the
   repair of every corner.
-- The flat figures come from the router's timer and were not compared with OpenSTA in openroad,
-  which needs a technology LEF before it links a netlist.
 - ``make checks-selftest`` ran its six bad inputs against a placed top without a clock tree. Each
   failed on its item, but the hold and insertion cases failed there with the good constraints too,
   so they show only that the check can fail. The hold-buffer, SLVT and top outline items pass with
