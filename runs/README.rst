@@ -57,6 +57,10 @@ top-6   as top-4, synthesis with the partition's      global route              
         view, no repair before the reroute
 top-7   the partition's own views (port-5), die       detailed placement,           -316.2    -1,485.8   +13.6      not run     not routed  not read
         317.952 x 568.080 um, commit 6f4896b          placement repair
+top-8   port-5's views with 2 fF clock pins, trees    detailed route; figures at    -127.9    -3,364.9   -30.7      110         0           not read
+        and ECO scripts, commits 06bbde8 to 7e6e19d   global route, flow's own                             (shift)
+top-9   the routed partition's views of 03:28,        GDS; sign-off figures with    -17.4     -44.2      -24.3      167         0           not read
+        32,930 cells, commit 7e6e19d                  the views of 04:15                                   (shift)
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
