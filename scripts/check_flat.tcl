@@ -182,7 +182,7 @@ if {"timing" in $items} {
         }
         set worst [expr {$worst * 1e12}]
         set total [expr {$total * 1e12}]
-        set paths [find_timing_paths -path_delay $kind -group_path_count 1]
+        set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
         set endpoints [expr {[llength $paths] ? "[get_full_name [get_property [lindex $paths 0] startpoint]] -> [get_full_name [get_property [lindex $paths 0] endpoint]]" : ""}]
         result $label/$mode/$corner [expr {$worst >= 0}] "WNS [ps $worst] ps, TNS [ps $total] ps, worst path $endpoints"
     }
