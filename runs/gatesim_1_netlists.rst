@@ -38,17 +38,17 @@ at 03:38 and 04:14                                                           bot
 Top, placed at       72      61,528  5 x 965, 109 (cfg_clk) and 2 x 545      shift and reset pass
 01:34, final                         (dn_clk), then the final partition's
 partitions                           chains four times
-Top, final at 04:23  72      61,528  as above                                shift at every
-                                                                             length and polarity,
-                                                                             order fails on chains
-                                                                             0 to 7, reset passes
+Top, final at 04:23  72      61,528  as above                                shift and reset pass,
+                                                                             with the chain report
+                                                                             of its own layout run
 ===================  ======  ======  ======================================  =======================
 
-The final top netlist shifted every chain at its reported length and polarity, but the order check
-failed on the top's eight own chains. The only chain report left by then belonged to a placement
-restarted three minutes after that netlist was written, and a trace of chain 0 from scan_in[0]
-through the netlist agreed with it at 6 of the first 124 positions. The benches now take the chain
-report from beside the final netlist where the layout keeps a copy.
+The final top netlist first shifted every chain at its reported length and polarity but failed the
+order check on the top's eight own chains. The chain report beside the flow's results belonged by
+then to a placement restarted three minutes after that netlist was written, and a trace of chain 0
+from scan_in[0] through the netlist agreed with it at 6 of the first 124 positions. With the chain
+report of the layout run that wrote the netlist, the same netlist passed the order check as well.
+The benches now take the chain report from beside the final netlist where the layout keeps a copy.
 
 A later database of the top, taken after its clock tree from a layout run still in progress, also
 passed both benches with the final partition, so the clock trees' buffers caused no race that these
@@ -113,7 +113,7 @@ its final DEF was written and reported it missing, with no final netlist built o
 Not checked
 -----------
 
-The scan runs shift only. Capture is not simulated, and no pattern of a test generator has been
-run. All runs are without delays, so they say nothing on timing. The order of the top's own chains
-in its final netlist is unchecked, because no chain report of that layout was kept. The reset run
-judges no data output and does not check the values of the control outputs.
+The scan runs shift only. Capture is not simulated, and no pattern of a test generator has been run.
+All runs are without delays, so they say nothing on timing. The top's final netlist had no chain
+report beside it, so its order check needed the report from the layout run's own folder. The reset
+run judges no data output and does not check the values of the control outputs.
