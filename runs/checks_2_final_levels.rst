@@ -82,4 +82,17 @@ Not judged
 - Parasitics: the partition's tie net behind ``_105141_`` has loads but no parasitics in its SPEF,
   so that item fails in every session, as in checks-1.
 - The top's halos, which the routed layout does not keep.
-- ``make checks-selftest`` was not repeated on these layouts.
+
+Self-test on these layouts
+--------------------------
+
+``make checks-selftest`` was run again on the same inputs (1 minute 40 seconds). Every bad input
+failed on its item, and here the good inputs pass the same items (hold at SS +37.6 ps, core_clk
+insertion 492.1 ps, the top's outline), so each case shows the fault and not the layout:
+
+.. code-block:: text
+
+   FAIL hold/func/SS: WNS -1952.4 ps, ...                 (2 ns of hold uncertainty)
+   FAIL insertion/core_clk/SS: 1192.1 ps, at most 600 ...  (700 ps of source latency)
+   FAIL clock_slew/func/SS: worst 213.6 ps at u_data_bank6.u_macro/clk, limit 1 ps ...
+   FAIL outline: die 317.952 x 568.080 um, ... gives 317.952 x 583.200 um   (14 um gap)
