@@ -17,9 +17,10 @@ In the rows R3-1 to R3-11 the last column says "specified" where the specificati
 case, and "open" where a fix or a run is still to come.
 
 Runs named in the last column are runs of the top-level testbench, selected by name (workload,
-short_bursts, drr, xoff, one_cell, pool, core_reset, axi_reset, link_reset, all_resets, registers). All
-eleven pass in the sign-off bench on the RTL at commit 085c304, and the figures given with them come
-from that bench run. An entry names only what its run checks, and says what is still to be run.
+short_bursts, drr, xoff, one_cell, pool, core_reset, axi_reset, link_reset, all_resets, registers,
+protocol). All twelve pass in the sign-off bench at both levels on the frozen RTL, and the figures
+given with them come from the sign-off bench. An entry names only what its run checks, and says what
+is still to be run.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,7 @@ from that bench run. An entry names only what its run checks, and says what is s
      - An admission reserve register. A packet that runs the pool below the reserve is ended early
        (the cut of R2-1). cell_ready is low only in reset and memory initialization, and the write bank
        is chosen a cycle ahead.
-     - pool: interleaved 511-cell packets with link 0 held in XOFF and RESERVE at 480, the pool held
+     - pool: interleaved 511-cell packets with link 0 held in XOFF and RESERVE at 300, the pool held
        near the reserve without a stall, DROP_POOL and CUT_COUNT counted, the pool conserved.
        protocol: RESERVE at 100, below the floor, and every valid queue cut at the floor in
        consecutive cycles, with FREE_COUNT and CUT_COUNT checked.
