@@ -153,24 +153,30 @@ $(PORT_BUILD)/final.sha: $(PORT_ROUTE_ODB) FORCE
 	    flow/scripts/eqm_port_eco.tcl flow/scripts/eqm_port_final_report.tcl; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# $(call port_eco,STEP,MODE,CORNERS,REPAIR,INPUT,OUTPUT) repairs the routed partition in one mode
+# $(call port_eco,STEP,MODE,CORNERS,REPAIR,INPUT,OUTPUT[,HOLD_MARGIN]) repairs the routed
+# partition in one mode
 port_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eqm_port/config.mk WORK_HOME=$(PORT_FLOW) FLOW_VARIANT=eco \
-    CORNERS='$(3)' $(ECO_MARGINS) ECO_MODE=$(2) ECO_REPAIR=$(4) \
+    CORNERS='$(3)' $(ECO_MARGINS) $(if $(7),ECO_HOLD_MARGIN=$(7)) ECO_MODE=$(2) ECO_REPAIR=$(4) \
+    ECO_SLACK_FILE=5_7_setup_slow.txt \
     ECO_SDC=$(CURDIR)/constraints/eqm_port.$(2).sdc ECO_INPUT=$(5) ECO_OUTPUT=$(6) \
     RUN_SCRIPT=$(CURDIR)/flow/scripts/eqm_port_eco.tcl RUN_LOG_NAME_STEM=$(1) run \
     > $(PORT_FINAL)/$(1).log 2>&1 || { tail -n 40 $(PORT_FINAL)/$(1).log; exit 1; }
 
 # The functional repair goes first. Shift then pads the paths that it times by itself:
-# crossings, raw resets and the link inputs with their tester skew. A last functional round
-# mends setup and keeps every hold cell. The kit has one set of extraction rules, so the three
-# corners' SPEF files carry the same wires.
+# crossings, raw resets and the link inputs with their tester skew, to a hold margin of 5 ps
+# because most of them are scan hops that the hold cell budget must cover. A functional round
+# mends setup and keeps every hold cell, and the core input registers then get their last hold
+# cells from a slow and a fast session of their own. The kit has one set of extraction rules, so
+# the three corners' SPEF files carry the same wires.
 $(PORT_FINAL_DEF): $(PORT_BUILD)/final.sha
 	rm -rf $(PORT_FINAL) $(PORT_FLOW)/*/asap7/eqm_port/eco
 	mkdir -p $(PORT_FINAL) $(PORT_ECO_RESULTS)
 	cp $(PORT_RESULTS)/5_route.sdc $(PORT_ECO_RESULTS)/5_route.sdc
 	$(call port_eco,5_4_eco_func,func,slow fast,both,../base/5_route.odb,5_4_eco.odb)
-	$(call port_eco,5_5_eco_shift,shift,slow fast,hold,5_4_eco.odb,5_5_eco.odb)
-	$(call port_eco,5_6_eco_func,func,slow fast,setup,5_5_eco.odb,5_route.odb)
+	$(call port_eco,5_5_eco_shift,shift,slow fast,hold,5_4_eco.odb,5_5_eco.odb,5)
+	$(call port_eco,5_6_eco_func,func,slow fast,setup,5_5_eco.odb,5_6_eco.odb)
+	$(call port_eco,5_7_eco_report,func,slow,report,5_6_eco.odb,)
+	$(call port_eco,5_8_eco_pad,func,fast,pad,5_6_eco.odb,5_route.odb)
 	test -s $(PORT_ECO_RESULTS)/5_route.odb
 	grep -h '^eco' $(PORT_FINAL)/5_*_eco_*.log
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eqm_port/config.mk WORK_HOME=$(PORT_FLOW) FLOW_VARIANT=eco \
@@ -180,6 +186,7 @@ $(PORT_FINAL_DEF): $(PORT_BUILD)/final.sha
 	cp $(PORT_ECO_RESULTS)/6_final.odb $(PORT_FINAL)/eqm_port.odb
 	cp $(PORT_ECO_RESULTS)/6_final.gds $(PORT_FINAL)/eqm_port.gds
 	cp $(PORT_ECO_RESULTS)/6_final.v $(PORT_FINAL)/eqm_port.v
+	cp $(PORT_BUILD)/place/scan_chains.txt $(PORT_FINAL)/scan_chains.txt
 	for spef in $(PORT_SPEF); do cp $(PORT_ECO_RESULTS)/6_final.spef $$spef; done
 	$(call export_def,$(PORT_FINAL)/eqm_port.odb,$@) > $(PORT_FINAL)/export.log 2>&1
 

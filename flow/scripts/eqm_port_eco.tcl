@@ -12,11 +12,25 @@ set repair $::env(ECO_REPAIR)
 # The mode's own constraints, with port budgets from the built tree. Each mode has a session of
 # its own, because the crossings that func excludes are timed in shift, where all clocks are in
 # phase.
+# Wires are read back from SPEF, which gives the port paths up to 30 ps more delay than the
+# extraction held in the session, as the sign-off reads them
+proc read_wires {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco.spef
+    read_spef $::env(RESULTS_DIR)/eco.spef
+}
+
 # The wires go first, because the port budgets take the mean clock arrival that they give
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_wires
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+
+set core_inputs [get_ports {enq_valid enq_channel[*] enq_first[*] enq_cells[*] enq_bytes[*] enq_error
+    rd_ready rd_rvalid rd_rdata[*] fr_ready lk_rvalid lk_rnext[*] lk_rend lk_rbytes[*] lk_rerror
+    reg_valid reg_write reg_addr[*] reg_wdata[*] core_rst_n}]
+set core_outputs [get_ports {enq_full[*] rd_valid rd_addr[*] rd_free fr_valid fr_addr[*]
+    lk_valid lk_addr[*] reg_rvalid reg_rdata[*]}]
 
 # Functional bounds in shift
 # Shift times the crossings and the raw link resets like any other path, and its hold repair
@@ -31,19 +45,8 @@ if {$mode eq "shift"} {
     }
 
     # The core ports have the same hold budgets in both modes, and the functional rounds pad them
-    set core_inputs [get_ports {enq_valid enq_channel[*] enq_first[*] enq_cells[*] enq_bytes[*] enq_error
-        rd_ready rd_rvalid rd_rdata[*] fr_ready lk_rvalid lk_rnext[*] lk_rend lk_rbytes[*] lk_rerror
-        reg_valid reg_write reg_addr[*] reg_wdata[*] core_rst_n}]
-    set core_outputs [get_ports {enq_full[*] rd_valid rd_addr[*] rd_free fr_valid fr_addr[*]
-        lk_valid lk_addr[*] reg_rvalid reg_rdata[*]}]
     set_false_path -hold -from $core_inputs
     set_false_path -hold -to $core_outputs
-
-    # The link inputs get 15 ps more hold margin than the rest, because with both corners in one
-    # session their checks read up to 12 ps better than at the fast corner alone
-    set_input_delay -clock ilk_rx_clk -min -75 [get_ports {xoff_calendar[*] xoff_valid}]
-    set_input_delay -clock ilk_tx_clk -min -75 [get_ports ilk_tx_rst_n]
-    set_input_delay -clock ilk_rx_clk -min -75 [get_ports ilk_rx_rst_n]
 }
 
 proc report_slack {label} {
@@ -102,12 +105,49 @@ puts "eco $mode outputs without a buffer: [llength $bare_outputs]"
 report_slack before
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set late [expr {$repair ne "hold" && $mode eq "func" && [worst max] < $setup_margin}]
-set early [expr {$repair ne "setup" && [worst min] < $hold_margin}]
-if {!$late && !$early && [llength $bare_outputs] == 0} {
+
+# Core input registers, one corner a session
+# Their hold at FF and setup at SS pull against each other by a few ps, and a session with both
+# corners reads them with one mean clock arrival for both. A report session at SS writes each
+# register's setup slack, and a pad session at FF puts one LVT buffer before each register that
+# misses the hold margin and has the setup slack at SS to pay for it.
+set core_registers {}
+foreach pin [get_fanout -from $core_inputs -endpoints_only] {
+    if {[string first / [get_full_name $pin]] > 0} {
+        lappend core_registers $pin
+    }
+}
+if {$repair eq "report"} {
+    set report [open $::env(RESULTS_DIR)/$::env(ECO_SLACK_FILE) w]
+    foreach pin $core_registers {
+        puts $report "[get_full_name $pin] [get_property $pin slack_max]"
+    }
+    close $report
+    exit
+}
+set padded {}
+if {$repair eq "pad"} {
+    set report [open $::env(RESULTS_DIR)/$::env(ECO_SLACK_FILE)]
+    set setup_slack [dict create]
+    foreach {name slack} [read $report] {
+        dict set setup_slack $name $slack
+    }
+    close $report
+    foreach pin $core_registers {
+        set name [get_full_name $pin]
+        if {[get_property $pin slack_min] < $hold_margin && [dict exists $setup_slack $name]
+            && [dict get $setup_slack $name] > 25} {
+            lappend padded $name
+        }
+    }
+    puts "eco $mode core input registers to pad: [llength $padded]"
+}
+set late [expr {$repair in {setup both} && $mode eq "func" && [worst max] < $setup_margin}]
+set early [expr {$repair in {hold both} && [worst min] < $hold_margin}]
+if {!$late && !$early && [llength $bare_outputs] == 0 && [llength $padded] == 0} {
     puts "eco $mode nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-    return
+    exit
 }
 
 # Repair
@@ -131,6 +171,11 @@ if {$repair eq "setup"} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 } elseif {$repair eq "hold"} {
     repair_timing -hold -hold_margin $hold_margin
+} elseif {$repair eq "pad"} {
+    foreach name $padded {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] \
+            -buffer_name hold_eco -net_name hold_eco_net
+    }
 } else {
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 }
@@ -139,7 +184,7 @@ check_placement -verbose
 
 # New hold cells
 # A later repair in another mode or corner would take them out as buffers that do not pay.
-if {$repair eq "hold"} {
+if {$repair in {hold pad}} {
     set kept 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getName] ni $old_cells} {
@@ -177,6 +222,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_${mode}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_wires
 report_slack after
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
