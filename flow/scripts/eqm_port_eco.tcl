@@ -1,6 +1,6 @@
-# Timing repair of the routed partition in one mode and corner, run in the flow's variant eco
-# ECO_MODE (func or shift), ECO_REPAIR (setup, hold or both), ECO_SDC, ECO_INPUT and ECO_OUTPUT
-# (databases under RESULTS_DIR), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+# Timing repair of the routed partition in one mode, run in the flow's variant eco
+# ECO_MODE (func or shift), ECO_REPAIR (setup, hold, both, report or pad), ECO_SDC, ECO_INPUT and
+# ECO_OUTPUT (databases under RESULTS_DIR), ECO_SLACK_FILE, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -9,9 +9,6 @@ source $::env(LAYER_PARASITICS_FILE)
 set mode $::env(ECO_MODE)
 set repair $::env(ECO_REPAIR)
 
-# The mode's own constraints, with port budgets from the built tree. Each mode has a session of
-# its own, because the crossings that func excludes are timed in shift, where all clocks are in
-# phase.
 # Wires are read back from SPEF, which gives the port paths up to 30 ps more delay than the
 # extraction held in the session, as the sign-off reads them
 proc read_wires {} {
@@ -20,7 +17,9 @@ proc read_wires {} {
     read_spef $::env(RESULTS_DIR)/eco.spef
 }
 
-# The wires go first, because the port budgets take the mean clock arrival that they give
+# The mode's own constraints, with port budgets from the built tree. The wires go first, because
+# the port budgets take the mean clock arrival that they give. Each mode has a session of its own,
+# because shift runs all clocks in phase and times the crossings that func excludes.
 read_wires
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -159,8 +158,8 @@ foreach name $bare_outputs {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
         -buffer_name eco_port_buffer -net_name eco_port_net
 }
-# Hold cells stay as they are in a setup repair, because it sees one corner and one mode and
-# would take out the padding that the others need. The repair may not move the clock tree
+# Hold cells stay as they are in a setup repair, because it sees one mode and would take out the
+# padding that the other needs. The repair may not move the clock tree
 # either, because the port budgets were taken from it.
 if {$repair eq "setup"} {
     foreach inst [[ord::get_db_block] getInsts] {
