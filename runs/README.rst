@@ -25,6 +25,8 @@ port-7  as port-6, SLVT tree, M5 clock wires, ECO     routed, sign-off          
         in func then shift
 port-8  58,630 cells (8f5400c), ECO in func, shift    routed (final-port),          +3.9      0          +3.6 (func)            43        0 (router)  11,008 (65%)
         and func again                                sign-off slack passed                                                     tracks
+port-9  58,797 cells (bbf3831), ECO wires from SPEF,  routed (final-port),          +0.7      0          +5.7 (func)            52        0 (router)  11,182 (66%)
+        core input registers padded per corner        sign-off slack passed                                                     tracks
 ======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.

@@ -1,12 +1,12 @@
-port-6 to port-8: the routed partition
+port-6 to port-9: the routed partition
 ======================================
 
 These runs take the partition from its synthesized netlist to GDS with the stock flow stages and
 the router: floorplan, scan swap, placement, scan stitch, clock tree, repair after the tree,
 global route, detailed route with antenna repair, fill, final report and GDS. Port-6 and port-7
 ran on main at 06bbde8 (58,522 cells), port-8 on main at 8f5400c (58,630 cells, 13,884
-registers), all at 8 threads. Port-8 is what ``make final-port views-port`` builds. Every slack
-figure below is the sign-off's (``signoff run signoff/eqm_port.toml --only slack,clocks,electrical``), which
+registers) and port-9 on main at bbf3831 (58,797 cells), all at 8 threads. Port-9 is what
+``make final-port views-port`` builds at 14376f3. Every slack figure below is the sign-off's (``signoff run signoff/eqm_port.toml --only slack,clocks,electrical``), which
 extracts the layout afresh and times each mode and corner in a session of its own.
 
 Clock tree
@@ -71,17 +71,22 @@ on three things:
 final report, fill and GDS then run there. Each round reads the wires by extraction before the
 constraints, so that the port budgets take the mean clock arrival that these wires give. It
 buffers outputs driven straight from logic, repairs, places the changed cells, routes the nets
-whose ends changed, mends antennas and fills the rows again. The rounds, all in the Makefile's
-``final-port`` recipe:
+whose ends changed, mends antennas and fills the rows again. The rounds of port-9, all in the Makefile's ``final-port`` recipe:
 
 =====  =====  =================  ======  ========================================================
 Round  Mode   Corners            Repair  Why
 =====  =====  =================  ======  ========================================================
 1      func   slow and fast      both    setup and hold as the sign-off's func reads them
 2      shift  slow and fast      hold    crossings, raw resets and the link inputs, whose tester
-                                         skew (-60 ps) is larger than in func (+20 ps)
+                                         skew (-60 ps) is larger than in func (+20 ps), to a
+                                         margin of 5 ps
 3      func   slow and fast      setup   setup again, with every hold cell kept
+4      func   slow               report  each core input register's setup slack at SS
+5      func   fast               pad     an LVT buffer before each core input register that has
+                                         under 10 ps of hold at FF and over 25 ps of setup at SS
 =====  =====  =================  ======  ========================================================
+
+Port-8 ran rounds 1 to 3 only, with a shift margin of 10 ps.
 
 Getting there took several tries, each judged by the sign-off:
 
@@ -95,63 +100,79 @@ Getting there took several tries, each judged by the sign-off:
 - Shift padded the core input ports as well, whose hold budgets are the same in both modes, and
   cost func setup on ``rd_rdata``. The shift round now leaves the core ports to the func rounds.
 - A hold repair at the fast corner alone added 3,050 hold cells and broke setup at SS by 270 ps,
-  and a shift margin of 25 ps took the hold cells to 10.8% of the area. Both were dropped. With both
-  corners in one session, the link inputs' hold read up to 12 ps better than at the fast corner
-  alone, so the shift round gives the link inputs and raw resets alone 15 ps more margin.
+  and a shift margin of 25 ps took the hold cells to 10.8% of the area. Both were dropped.
+- On port-9's RTL the rounds left ``rd_rdata`` 1 ps short of hold at FF or 15 to 19 ps short of
+  setup at SS, whichever way they leaned. The router's extraction, held in the session, read
+  these port paths about 30 ps faster than the same extraction written to SPEF and read back,
+  which is how the sign-off reads its own. Every round now reads the wires back from SPEF, and
+  the core input registers get their last hold cells from rounds 4 and 5, where each corner has
+  its own mean clock arrival.
 
-The last lines of port-8's rounds and final report (the router's timing, in ps)::
+The last lines of port-9's rounds and final report (the router's timing, in ps; the shift
+round's setup figure counts the bounds it adds, on paths that the sign-off's shift times at
+10 ns)::
 
-    eco func  after  slow  setup     2.14  hold    27.00
-    eco func  after  fast  setup    92.62  hold     1.28
-    eco shift after  slow  setup    22.46  hold    34.64
-    eco shift after  fast  setup   584.23  hold    10.50
-    final slow  setup     2.81  hold    25.69
-    final fast  setup    88.12  hold     2.35
-    final cells 11007.5 um2  hold 6.6%  SLVT 4.8%
+    eco func  after  slow  setup    12.05  hold    16.30
+    eco func  after  fast  setup    92.21  hold     0.56
+    eco shift after  slow  setup  -248.28  hold    37.48
+    eco shift after  fast  setup   454.52  hold    14.34
+    eco func core input registers to pad: 85
+    eco func  after  fast  setup    90.76  hold     3.33
+    final slow  setup     4.72  hold    32.54
+    final fast  setup    90.01  hold     2.89
+    final cells 11181.4 um2  hold 7.6%  SLVT 5.8%
 
 Results
 -------
 
-================================  =========================  =========================  ====================
-Sign-off item                     port-6 (stock tree)        port-7 (SLVT tree, ECO)    port-8 (final-port)
-================================  =========================  =========================  ====================
-setup, func, SS                   +6.4 ps                    -14.7 ps (7 endpoints)     +3.9 ps
-hold, func, FF                    -13.2 ps                   +9.9 ps                    +3.6 ps
-hold and removal, shift           -206.9 ps (SS)             +8.6 ps (FF)               +3.6 ps (FF)
-electrical                        failed (``scan_out[13]``)  passed                     passed
-clocks                            not run                    passed, 22 of 22           passed, 22 of 22
-cell area                         11,144 um2                 10,988 um2                 11,008 um2
-hold buffers                      7.2%                       6.5%                       6.6% (9,029 cells)
-SLVT                              4.4%                       5.7%                       4.8%
-================================  =========================  =========================  ====================
+======================  ===================  ===================  ===================  ===================
+Sign-off item           port-6 (stock tree)  port-7 (SLVT, ECO)   port-8 (3 rounds)    port-9 (5 rounds)
+======================  ===================  ===================  ===================  ===================
+setup, func, SS         +6.4 ps              -14.7 ps             +3.9 ps              +0.7 ps
+hold, func, FF          -13.2 ps             +9.9 ps              +3.6 ps              +5.7 ps
+hold and removal,       -206.9 ps (SS)       +8.6 ps (FF)         +3.6 ps (FF)         +5.7 ps (FF)
+shift
+electrical              failed               passed               passed               passed
+                        (``scan_out[13]``)
+clocks                  not run              passed, 22 of 22     passed, 22 of 22     not run
+cell area               11,144 um2           10,988 um2           11,008 um2           11,182 um2
+hold buffers            7.2%                 6.5%                 6.6%                 7.55%
+SLVT                    4.4%                 5.7%                 4.8%                 5.8%
+======================  ===================  ===================  ===================  ===================
 
-Port-8's two tightest checks lie on the same paths, ``rd_rdata`` into
-``u_read_issue.returned_data``: setup +3.9 ps at SS against the 889 ps input budget, and hold
-+3.6 ps at FF against a minimum delay of 0 from the mean clock arrival, in both modes. The worst
-register-to-register hold in the sign-off's reports is +16.2 ps, which covers the 4 to 6 ps that
-flat timing takes off inside a block.
+The tightest checks lie on the same paths in both builds, ``rd_rdata`` into
+``u_read_issue.returned_data``: setup at SS against the 889 ps input budget, and hold at FF
+against a minimum delay of 0 from the mean clock arrival, in both modes. Port-9 meets setup
+there by 0.7 ps. On port-8 the worst register-to-register hold in the sign-off's reports is
++16.2 ps, which covers the 4 to 6 ps that flat timing takes off inside a block.
 
-Port-8's hold buffers and SLVT share come from ``make check-cells`` (6.58% at each corner against
-8%, SLVT 4.8% of the area against 35%). ``make scan-sim-port`` shifts all 16 chains of the final
-netlist (442 to 896 flops each, 13,876 in all) and passes.
+The hold buffers and SLVT shares of port-8 and port-9 come from ``make check-cells`` (port-9:
+10,377 hold buffers, 7.55% at each corner against 8%, SLVT 5.8% of the area against 35%).
+``make scan-sim-port`` shifts all 16 chains of either final netlist (442 to 896 flops each,
+13,876 in all) and passes. The router reports no violation after detailed routing or any ECO
+round, and port-9's global route ends with 52 tracks of overflow.
 
 What went unchecked
 -------------------
 
 The kit has one set of extraction rules, so the three SPEF files of ``final-port`` carry the same
 wires and the corners differ by their libraries alone. The rounds time with the router, which
-reads a few ps away from the sign-off on the port paths, so the margins (15 ps of setup, 10 ps of hold) are
-set by these runs and not derived. Flat timing across the hierarchy, which reads hold inside the
+reads a few ps away from the sign-off on the port paths, so the margins (15 ps of setup, 10 ps of
+hold, 5 ps in shift, and the 25 ps of setup that a padded register must have) are set by these
+runs and not derived. Flat timing across the hierarchy, which reads hold inside the
 block 4 to 6 ps worse, was not run here.
 
-The layout checks of the sign-off on port-8 (``--only placement,grid,routing,antenna,drc,lvs``)
+Port-9 was judged by the sign-off's slack and electrical checks alone. Its clock tree settings
+are those of port-7 and port-8, whose clocks checks passed, and its tree step reads 224.1 to
+246.0 ps of core_clk latency at SS with 21.9 ps of skew. The layout checks of the sign-off on
+port-8 (``--only placement,grid,routing,antenna,drc,lvs``)
 passed: the kit's deck ran 258 rules with no marker, no net is open or shorted among 75,574 signal
 nets, and the GDS holds every wire and cell of the database. Antenna is not applicable, because
 the kit has no antenna rules. Power and IR drop were not run.
 
-In func, the raw TX link reset reaches 122 core endpoints (the channels' clock gate enables,
-``drain`` and others) through the test-mode bypass of ``u_tx_reset_core``. Synthesis mapped that
-multiplexer into an OA222x2 (``_061825_``) with a redundant term that holds the raw reset, so
-case analysis on ``test_mode`` does not cut it. The path meets its one-period bound by 41.8 ps at
-SS, but it gives the partition's view a 0.9 to 1.1 ns arc from ``ilk_tx_rst_n`` to core_clk, and
-about 330 ps of its delay are hold buffers at the pin.
+In port-8's func, the raw TX link reset reached 122 core endpoints (the channels' clock gate
+enables, ``drain`` and others) through the test-mode bypass of ``u_tx_reset_core``. Synthesis had
+mapped that multiplexer into an OA222x2 (``_061825_``) with a redundant term that holds the raw
+reset, so case analysis on ``test_mode`` did not cut it, and the partition's view gave
+``ilk_tx_rst_n`` a 0.9 to 1.1 ns arc against core_clk. The RTL of port-9 makes the override a
+kit AND gate of its own, and the raw link resets now reach only their synchronizers.
