@@ -1,12 +1,14 @@
 Runs of the partition
 =====================
 
-Each row is one run of the partition's layout flow (``make place-port`` and ``make timing-port``
-at 8 threads), in the order in which they were made. Timing is at the slow corner (SS) with
-estimated placement parasitics, ideal clocks and no timing repair, because the flow repairs only
-after the clock tree. WNS and TNS are the functional mode's setup, and hold is the worse of the
-two modes. No run has been routed yet, so no DRC count exists. Area is the placed design area
-that the flow reports, with its utilization of the core.
+Each row is one run of the partition's layout flow at 8 threads, in the order in which they were
+made. Runs port-1 to port-5 stop at placement (``make place-port`` and ``make timing-port``): their
+timing is at the slow corner (SS) with estimated placement parasitics, ideal clocks and no timing
+repair. Runs port-6 onwards are routed (``make final-port``): their WNS, TNS and hold are the
+sign-off command's slack check on the routed layout, the worst over the modes and corners it times.
+WNS and TNS are setup, hold is the worse of the two modes, overflow is the global route's, and DRC
+is the router's count after detailed routing. Area is the design area that the flow reports, with
+its utilization of the core.
 
 ======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 Run     Design and flow                               Stage reached                 WNS (ps)  TNS (ps)   Hold (ps)              Overflow  DRC         Area (um2)
