@@ -65,6 +65,8 @@ top-8   port-5's views with 2 fF clock pins, trees    detailed route; figures at
         and ECO scripts, commits 06bbde8 to 7e6e19d   global route, flow's own                             (shift)
 top-9   the routed partition's views of 03:28,        GDS; sign-off figures with    -17.4     -44.2      -24.3      167         0           not read
         32,930 cells, commit 7e6e19d                  the views of 04:15                                   (shift)
+top-10  partition views of 05:04 (RTL bbf3831),       GDS; sign-off figures with    -3.3      -3.3       +14.5      89          0           6,384
+        33,045 cells, commit 17388c8, 8 threads       the views of 05:33
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
