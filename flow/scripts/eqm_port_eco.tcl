@@ -48,6 +48,23 @@ if {$mode eq "shift"} {
     set_false_path -hold -to $core_outputs
 }
 
+# Nets named like a port they do not reach
+# Synthesis can leave a port's name on an internal net, such as a tie that once drove a scan
+# output before the chains were stitched. A netlist written from the layout would then give the
+# port two drivers, so these nets are renamed after the flow's own pattern.
+proc rename_port_named_nets {} {
+    set block [ord::get_db_block]
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net ne [$port getNet]} {
+            set new net_[string map {[ _ ] _} $name]
+            $net rename $new
+            puts "eco renamed net $name to $new"
+        }
+    }
+}
+
 proc report_slack {label} {
     global mode
     foreach corner [sta::corners] {
@@ -145,6 +162,7 @@ set late [expr {$repair in {setup both} && $mode eq "func" && [worst max] < $set
 set early [expr {$repair in {hold both} && [worst min] < $hold_margin}]
 if {!$late && !$early && [llength $bare_outputs] == 0 && [llength $padded] == 0} {
     puts "eco $mode nothing to repair"
+    rename_port_named_nets
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
     exit
 }
@@ -223,4 +241,5 @@ global_connect
 
 read_wires
 report_slack after
+rename_port_named_nets
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
