@@ -141,3 +141,113 @@ model = ["models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15_0"]
+reason = "Lockup latch of scan chain 15, placed where the chain passes from the ilk_tx_clk flops to the ilk_rx_clk flops so that shift keeps its hold margin across the two clock trees."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+         "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "The port carries the full 32-bit register word, but every writable setting of the partition is at most 12 bits wide and the counter clears ignore the data, so the register block keeps only reg_wdata[11:0]."
+
+# Scan inserted by the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops, chains and the lockup latch are stitched in the layout, and the RTL ties scan_out low. With scan_en and test_mode at 0 the scan flops take their functional data and the reset synchronizers ignore the raw reset override."
+
+# Raw link resets
+[[crossing]]
+scheme = "reset"
+from = ["ilk_tx_rst_n"]
+to = ["u_tx_reset_tx.u_first", "u_tx_reset_tx.u_second", "u_tx_reset_core.u_first", "u_tx_reset_core.u_second"]
+modes = ["func"]
+reason = "The raw ilk_tx reset reaches only the asynchronous first two stages of its synchronizers in ilk_tx_clk and core_clk. The logic reads the third and fourth stages, so assertion is asynchronous and release is on a clock edge."
+
+[[crossing]]
+scheme = "reset"
+from = ["ilk_rx_rst_n"]
+to = ["u_rx_reset_rx.u_first", "u_rx_reset_rx.u_second", "u_rx_reset_core.u_first", "u_rx_reset_core.u_second"]
+modes = ["func"]
+reason = "The raw ilk_rx reset reaches only the asynchronous first two stages of its synchronizers in ilk_rx_clk and core_clk, as for the transmit side."
+
+# In test mode the raw link resets also drive the synchronizer outputs through u_test_reset
+[[crossing]]
+scheme = "other"
+from = ["ilk_tx_rst_n", "ilk_rx_rst_n"]
+modes = ["shift"]
+reason = "With test_mode at 1 the tester drives the link resets straight onto the synchronized resets, so that scan capture controls them. The raw reset is then a tester input timed with the scan clocks and not a crossing."
+
+# Core reset into the link domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst"]
+to = ["u_core_reset_tx.meta"]
+gated_by = ["u_tx_reset_tx.release_pipe[1]"]
+reason = "The registered core reset is a level that is held for many core cycles, and it enters ilk_tx_clk through a two-flop synchronizer. That synchronizer is cleared by the synchronized ilk_tx reset of its own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst"]
+to = ["u_core_reset_rx.meta"]
+gated_by = ["u_rx_reset_rx.release_pipe[1]"]
+reason = "The registered core reset enters ilk_rx_clk as a level through a two-flop synchronizer, cleared by the synchronized ilk_rx reset."
+
+# TX FIFO, core_clk to ilk_tx_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_path.u_fifo.publish_code", "u_tx_path.u_fifo.write_alive"]
+gated_by = ["tx_side_rst", "u_tx_path.u_fifo.u_read_reset_owed_sync.q"]
+reason = "The published write pointer crosses as a Gray code that moves at most one line per core edge, so one bit changes at a time, and write_alive is a level. Both synchronizers are cleared by the read side reset, which is the link side reset or the owed write side reset from its own synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_path.u_fifo.read_reset_owed"]
+reason = "Level flag that holds the read side in reset until the write side has seen it there. Its synchronizer has no reset, so a level set while ilk_tx_clk was stopped still acts when the clock returns."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_path.u_fifo.g_line[*].stored"]
+reason = "FIFO lines are written in core_clk and read in ilk_tx_clk only once the write pointer has crossed through its synchronizer, and a line is not written again before the read pointer has crossed back, so the data is stable whenever the read side selects it."
+
+# TX FIFO, ilk_tx_clk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_path.u_fifo.read_code"]
+gated_by = ["tx_core_rst"]
+reason = "The read pointer crosses as a Gray code that advances by one line per pop, through a two-flop synchronizer cleared by the write side reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_path.u_fifo.read_alive"]
+reason = "Level that tells the write side the read side is out of reset. Its synchronizer has no reset, so a read side with a stopped clock is never taken as running."
+
+# XOFF calendar, ilk_rx_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xoff_sync.request", "u_xoff_sync.closed"]
+gated_by = ["xoff_core_rst"]
+reason = "Request toggle and closed flag of the calendar handshake, each through a two-flop synchronizer in core_clk, cleared by the core side reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xoff_sync.acknowledge"]
+gated_by = ["xoff_side_rst"]
+reason = "Acknowledge toggle back to ilk_rx_clk through a two-flop synchronizer, cleared by the receive side reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xoff_sync.hold"]
+reason = "Level that keeps the receive side closed after a core reset. Its synchronizer has no reset, so a hold raised while ilk_rx_clk was stopped still closes that side when the clock returns."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xoff_sync.sent"]
+reason = "The sent calendar is loaded in ilk_rx_clk before the request toggle flips and stays frozen until the acknowledge returns. The core loads cal_bits only when it sees the new toggle through its synchronizer."
