@@ -87,6 +87,7 @@ load_ff = 5
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
+against = "pin"
 output_ns = [-0.040, 1.160]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -94,6 +95,7 @@ load_ff = 5
 [[timing.port]]
 name = "xoff_*"
 modes = ["func"]
+against = "pin"
 input_ns = [0.020, 1.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -101,6 +103,7 @@ load_ff = 5
 [[timing.port]]
 name = "ilk_*_rst_n"
 modes = ["func"]
+against = "pin"
 input_ns = [-0.060, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -111,7 +114,24 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Scan ports carry no function in this mode, and keep the core ports' share
+# Scan ports carry no function in this mode, and keep the core ports' share. Chain 15 starts
+# among the ilk_tx_clk flops and ends among the ilk_rx_clk flops, whose ports count from the pins.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+against = "pin"
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+against = "pin"
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -120,7 +140,47 @@ output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Tester budgets in scan shift
+# Tester budgets in scan shift, the link side and chain 15 counted from their clock pins
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+against = "pin"
+output_ns = [0.0, 2.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "xoff_*"
+modes = ["shift"]
+against = "pin"
+input_ns = [0.0, 2.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ilk_*_rst_n"
+modes = ["shift"]
+against = "pin"
+input_ns = [0.0, 2.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["shift"]
+against = "pin"
+input_ns = [0.0, 2.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["shift"]
+against = "pin"
+output_ns = [0.0, 2.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -169,7 +229,7 @@ scheme = "reset"
 from = ["ilk_tx_rst_n"]
 to = ["u_tx_reset_tx.u_first", "u_tx_reset_tx.u_second", "u_tx_reset_core.u_first", "u_tx_reset_core.u_second"]
 modes = ["func"]
-reason = "The raw ilk_tx reset reaches only the asynchronous first two stages of its synchronizers in ilk_tx_clk and core_clk. The logic reads the third and fourth stages, so assertion is asynchronous and release is on a clock edge."
+reason = "The raw ilk_tx reset reaches only the asynchronous first two stages of its synchronizers in ilk_tx_clk and core_clk. The logic reads only the last of the four stages, so the reset reaches it on a clock edge."
 
 [[crossing]]
 scheme = "reset"
