@@ -67,8 +67,8 @@ top-9   the routed partition's views of 03:28,        GDS; sign-off figures with
         32,930 cells, commit 7e6e19d                  the views of 04:15                                   (shift)
 top-10  partition views of 05:04 (RTL bbf3831),       GDS; sign-off figures with    -3.3      -3.3       +14.5      89          0           6,384
         33,045 cells, commit 17388c8, 8 threads       the views of 05:33
-top-11  final partition views of 05:32,               GDS; sign-off figures, shift  -23.0     -32.7      +19.1      628         0           6,379
-        33,041 cells, commit 76065f4, 8 threads       TT and FF not read
+top-11  final partition views of 05:32,               GDS; sign-off figures         -23.0     -32.7      +9.0       628         0           6,379
+        33,041 cells, commit 76065f4, 8 threads
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees

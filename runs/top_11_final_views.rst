@@ -42,8 +42,7 @@ Sign-off
 --------
 
 ``signoff run signoff/eqm_top.toml --only slack,electrical --out build/top_pnr/so_4 -j 4`` ran on
-this layout. The figures below are from its reports under ``timing/MODE/CORNER``, read at 06:15,
-when the shift mode's TT and FF sessions had not ended and the check gave no verdict yet.
+this layout and failed both checks (slack 44 of 45 items, electrical 8 of 13) in 19.5 minutes.
 
 ===============================  ============================================================
 Item                             Result
@@ -51,11 +50,11 @@ Item                             Result
 setup, func, SS                  -23.0 ps, u_data_bank1 read data to u_port2/rd_rdata, three
                                  ends (-23.0, -8.1 and -1.6 ps)
 setup, func, TT and FF           met
-hold, func, every corner         met, worst +19.1 ps (FF)
-hold, shift, SS                  met, +36.2 ps
-shift, TT and FF                 not read
-slew, func SS and TT, shift SS   1 pin: clkbuf_memory_u_data_bank1_u_macro/A, 334.0 ps
-                                 against 320 ps
+hold, func and shift, every      met, worst +9.0 ps
+corner
+slew, SS and TT, both modes      1 pin: clkbuf_memory_u_data_bank1_u_macro/A, 334.0 ps at
+                                 SS and 322.5 ps at TT against 320 ps
+port buffers                     1,728 ports with no buffer
 ===============================  ============================================================
 
 Both misses sit on u_data_bank1. Its clock runs through two buffers, and the second one's input
