@@ -42,6 +42,9 @@ export EQM_WEST_STRIP = 30
 export EQM_BANK_CHANNEL = 30
 export EQM_SPINE = 30
 export EQM_LINK_CHANNEL = 20
+# Rows east of the partitions for the link ports' buffers, 4 um wide once the partition's halo is
+# taken off
+export EQM_EAST_STRIP = 6
 export EQM_CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 

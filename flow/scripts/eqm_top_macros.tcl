@@ -51,7 +51,7 @@ set west_bank_x $::env(EQM_WEST_STRIP)
 set east_bank_x [expr {$west_bank_x + $bank_width + $::env(EQM_BANK_CHANNEL)}]
 set spine_x [expr {$east_bank_x + $bank_width}]
 set link_x [expr {$spine_x + $::env(EQM_SPINE)}]
-set port_x [expr {$die_width - $::env(EQM_CORE_MARGIN) - $port_width}]
+set port_x [expr {$die_width - $::env(EQM_CORE_MARGIN) - $::env(EQM_EAST_STRIP) - $port_width}]
 if {$port_x < $link_x + $link_width + $::env(EQM_LINK_CHANNEL) - 0.054} {
     error "eqm_top macros: the partitions overlap the link channel"
 }
@@ -90,7 +90,7 @@ set middle [expr {$die_height / 2}]
 place_fixed [instance_of {^u_tail_ram\.}] $ram_x [expr {$middle + 2.16}] R0 $ram_step
 place_fixed [instance_of {^u_length_ram\.}] $ram_x [expr {$middle - 2.16 - $ram_height}] R0 $ram_step
 
-# Partitions on the east edge of the core, half a gap inside their row
+# Partitions one east strip inside the core's east edge, half a gap inside their row
 for {set link 0} {$link < 4} {incr link} {
     set y [expr {[lindex $row_bottom $link] + $::env(EQM_PORT_GAP) / 2.0}]
     place_fixed [instance_of "^u_port${link}\$"] $port_x $y R0 $port_step

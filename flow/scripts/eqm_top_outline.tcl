@@ -20,10 +20,10 @@ if {$bank_height > $row_pitch || 2 * $link_height > $row_pitch} {
 set height [expr {4 * $row_pitch}]
 
 # Columns from west to east: west strip, data bank, bank channel, data bank, spine, link banks,
-# link channel, partition
+# link channel, partition, east strip
 set width [expr {$::env(EQM_WEST_STRIP) + 2 * $bank_width + $::env(EQM_BANK_CHANNEL) \
     + $::env(EQM_SPINE) + $link_width + $::env(EQM_LINK_CHANNEL) + $port_width \
-    + $::env(EQM_CORE_MARGIN)}]
+    + $::env(EQM_EAST_STRIP) + $::env(EQM_CORE_MARGIN)}]
 
 # The width is rounded up to 0.432 um (sites and the M1 to M5 tracks), the height to 2.16 um
 # (eight rows and the M4 tracks), so that the macros can stand on both grids.

@@ -107,9 +107,7 @@ incr placed [place_segment [concat $top_scan [partition_scan 3]] west [lindex $b
     [lindex $bounds 3] {M4 M6}]
 
 # East edge: each link port level with the partition pin that it joins
-# These nets run 1 um from the partition's pin to the port, and a buffer on one could only stand
-# west of the partition, with the net crossing it where only M7 is left to the top. Repair leaves
-# them alone, and the partition meets the link budgets at its own pins.
+# The port's buffer stands in the east strip, between the partition and the die edge.
 for {set link 0} {$link < 4} {incr link} {
     set partition [$block findInst u_port$link]
     set names [dict create ilk_tx_clk ilk_tx_clk$link ilk_rx_clk ilk_rx_clk$link \
@@ -130,7 +128,6 @@ for {set link 0} {$link < 4} {incr link} {
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
         place_pin -pin_name $port -layer $layer -location [list $width $y] \
             -pin_size [list 0.240 [layer_width $layer]] -force_to_die_boundary
-        [[$block findBTerm $port] getNet] setDoNotTouch 1
         incr placed
     }
 }

@@ -75,6 +75,29 @@ puts [format "eqm_top post-CTS: %d registers on core_clk, mean arrival %.1f ps" 
 # nearest of those that arrive 40 ps before the mean, twice over, so that the second pass sees the
 # loads of the first. The second set serves the memories far from the registers, which the first
 # had clocked up to 121 ps late.
+# A wire from the first buffer that is longer than repeater_reach gets a repeater of the same cell at
+# its middle. Over 267 um from a BUFx16f, the slow edge at the second buffer reached 334 ps at SS in
+# the sign-off (limit 320 ps), and the memory's read data reached a partition late.
+set repeater_reach 200.0
+
+# Connects head to tail directly, or through a repeater at the middle of a long wire
+proc chain_memory_clock {head repeater tail wire middle reach} {
+    lassign [$head getLocation] head_x head_y
+    lassign [$tail getLocation] tail_x tail_y
+    set length [expr {(abs($head_x - $tail_x) + abs($head_y - $tail_y)) / 1000.0}]
+    [$tail findITerm A] disconnect
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm Y] disconnect
+    if {$length > $reach} {
+        [$repeater findITerm A] connect $wire
+        [$repeater findITerm Y] connect $middle
+        [$tail findITerm A] connect $middle
+        $repeater setLocation [expr {($head_x + $tail_x) / 2}] [expr {($head_y + $tail_y) / 2}]
+        return 1
+    }
+    [$tail findITerm A] connect $wire
+    return 0
+}
 set memories [dict create]
 foreach iterm $::eqm_memory_clocks {
     dict lappend memories [$iterm getInst] $iterm
@@ -106,21 +129,28 @@ foreach pass {1 2} {
         if {$head eq "NULL"} {
             set master [[lindex $candidates 0 2] getMaster]
             set head [odb::dbInst_create $block $master clkbuf_memory_head_$name]
+            set repeater [odb::dbInst_create $block $master clkbuf_memory_middle_$name]
             set tail [odb::dbInst_create $block $master clkbuf_memory_$name]
             set wire [odb::dbNet_create $block clknet_memory_wire_$name]
+            set middle [odb::dbNet_create $block clknet_memory_middle_$name]
             set net [odb::dbNet_create $block clknet_memory_$name]
-            $wire setSigType CLOCK
-            $net setSigType CLOCK
+            foreach clock_net [list $wire $middle $net] {
+                $clock_net setSigType CLOCK
+            }
             [$head findITerm Y] connect $wire
-            [$tail findITerm A] connect $wire
             [$tail findITerm Y] connect $net
             foreach iterm $pins {
                 $iterm connect $net
             }
             $tail setLocation $pin_x $pin_y
-            $tail setPlacementStatus PLACED
-            $head setPlacementStatus PLACED
+            foreach buffer [list $head $repeater $tail] {
+                $buffer setPlacementStatus PLACED
+            }
         }
+        set repeater [$block findInst clkbuf_memory_middle_$name]
+        set tail [$block findInst clkbuf_memory_$name]
+        set wire [$block findNet clknet_memory_wire_$name]
+        set middle [$block findNet clknet_memory_middle_$name]
 
         set best ""
         foreach candidate $candidates {
@@ -128,6 +158,7 @@ foreach pass {1 2} {
             $head setLocation {*}[$driver getLocation]
             [$head findITerm A] disconnect
             [$head findITerm A] connect $feed
+            chain_memory_clock $head $repeater $tail $wire $middle $repeater_reach
             estimate_parasitics -placement
             set error [expr {abs([rising_arrival [lindex $pins 0]] - $target)}]
             if {$best eq "" || $error < $best_error} {
@@ -139,6 +170,19 @@ foreach pass {1 2} {
         $head setLocation {*}[$driver getLocation]
         [$head findITerm A] disconnect
         [$head findITerm A] connect $feed
+        chain_memory_clock $head $repeater $tail $wire $middle $repeater_reach
+    }
+}
+
+# Repeaters of short wires go
+dict for {memory pins} $memories {
+    set name [string map {. _} [$memory getName]]
+    set repeater [$block findInst clkbuf_memory_middle_$name]
+    if {[[$repeater findITerm A] getNet] eq "NULL"} {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy [$block findNet clknet_memory_middle_$name]
+    } else {
+        puts "eqm_top post-CTS: [$memory getName] clock wire has a repeater"
     }
 }
 global_connect
@@ -158,6 +202,27 @@ for {set link 0} {$link < 4} {incr link} {
     set pin [[$block findInst u_port$link] findITerm core_clk]
     puts [format "eqm_top post-CTS: u_port$link/core_clk at %.1f ps" [rising_arrival $pin]]
 }
+
+# Port buffers
+# The buffer or inverter behind each input port and ahead of each output port is kept whole. The
+# placement's repair turns most dn_in buffers into inverters, and setup repair here had then rebuilt
+# 404 of them together with their loads into AND2 cells fed straight from the port, which leaves the
+# port without a buffer of its own.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match clk* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "eqm_top post-CTS: $port_buffers port buffers kept"
 
 # Repair with the built tree
 # The constraints are read again, because the port budgets follow the registers' mean arrival.
