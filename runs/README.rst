@@ -69,13 +69,15 @@ top-10  partition views of 05:04 (RTL bbf3831),       GDS; sign-off figures with
         33,045 cells, commit 17388c8, 8 threads       the views of 05:33
 top-11  final partition views of 05:32,               GDS; sign-off figures         -23.0     -32.7      +9.0       628         0           6,379
         33,041 cells, commit 76065f4, 8 threads
+top-12  as top-11, 6 um east strip for the link       GDS; sign-off figures         +28.5     0          +5.3       692         0           6,483
+        port buffers, commit 8b6679d, 6 threads
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
 and link ports of the first top placements" covers runs top-1 to top-3, and "Top placement and
 global route with the 40-channel partition" covers runs top-4 to top-6 with the review's
 allocation, read-bus and pass-through figures. "Top placement on the partition's own views"
-covers top-7.
+covers top-7, and "Top layout with an east strip for the link ports" covers top-12.
 
 Runs of the testbench
 =====================
