@@ -191,7 +191,7 @@ if {[target max_aspect] ne ""} {
     lassign [master_size fakeram7_256x256] bank_width
     lassign [master_size fakeram7_256x32] link_width
     set rule_width [expr {[setting EQM_WEST_STRIP] + 2 * $bank_width + [setting EQM_BANK_CHANNEL] + [setting EQM_SPINE] +
-        $link_width + [setting EQM_LINK_CHANNEL] + $port_width + [setting EQM_CORE_MARGIN]}]
+        $link_width + [setting EQM_LINK_CHANNEL] + $port_width + [setting EQM_EAST_STRIP] + [setting EQM_CORE_MARGIN]}]
     set rule_width [expr {ceil($rule_width / 0.432 - 1e-6) * 0.432}]
     set rule_height [expr {ceil(4 * ($port_height + [setting EQM_PORT_GAP]) / 2.16 - 1e-6) * 2.16}]
     result outline [expr {abs($rule_width - $width) < 0.001 && abs($rule_height - $height) < 0.001}] \
@@ -379,19 +379,22 @@ if {[target keep_outs] ne ""} {
 }
 
 if {[target partitions] ne ""} {
-    # Partitions flush with the core's east edge, the channels between them within the gap
+    # Partitions one strip of port buffers in from the core's east edge, the channels between them
+    # within the gap. The macro script puts a partition's origin on the 0.192 um step of its pins, so
+    # its east edge may stand up to one step west of the strip.
     set partitions [lsort -real -index 0 [lmap inst $macros {
         expr {[[$inst getMaster] getName] eq "eqm_port" ? [list [um [[$inst getBBox] yMin]] $inst] : [continue]}}]]
-    set core_east [expr {$width - [setting EQM_CORE_MARGIN]}]
+    set core_east [expr {$width - [setting EQM_CORE_MARGIN] - [setting EQM_EAST_STRIP]}]
     set off_edge {}
     foreach entry $partitions {
         set inst [lindex $entry 1]
-        if {abs([um [[$inst getBBox] xMax]] - $core_east) > 0.001} {
+        set short [expr {$core_east - [um [[$inst getBBox] xMax]]}]
+        if {$short < -0.001 || $short > 0.192 - 0.001} {
             lappend off_edge "[$inst getName] ends at [format %.3f [um [[$inst getBBox] xMax]]]"
         }
     }
     result partitions_east [expr {[llength $partitions] == [target partitions] && ![llength $off_edge]}] \
-        "[llength $partitions] partitions of [target partitions], east edge of the core at [format %.3f $core_east] um[expr {[llength $off_edge] ? ", [join $off_edge {, }]" : ""}]"
+        "[llength $partitions] partitions of [target partitions], east strip from [format %.3f $core_east] um[expr {[llength $off_edge] ? ", [join $off_edge {, }]" : ""}]"
     set gaps {}
     foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
         lappend gaps [expr {[um [[[lindex $upper 1] getBBox] yMin]] - [um [[[lindex $lower 1] getBBox] yMax]]}]
