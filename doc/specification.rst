@@ -1327,3 +1327,20 @@ Targets
      - 35% of cells at most
    * - static IR drop per rail
      - 3% in all, 1% per partition and 2% at the top
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``bbf3831``. From there on a change to rtl/ needs a reason from a sign-off
+report, a review case or a failing test, named in its commit. The last changes before the freeze each
+had such a reason: the AXI handshake outputs come straight from registers and the reset
+synchronizers' test-mode override is a kit gate of its own (both from placed timing, where synthesis
+had merged the override into the gates behind it), a cut cell that carries cell_eop ends its packet
+normally (R3-5), and the TX FIFO's link side is reset after a core reset that its stopped clock missed
+(R3-2).
+
+The partition is 58,797 cells after synthesis and 74,616 placed, with 11,181.8 um2 of cells in a die
+of 131.922 x 131.760 um (core 129.762 x 129.6 um), 58.1% of the core by the rule under Partition
+outline. The top is 33,019 cells after synthesis and 53,726 placed besides its 22 macros, with
+6,483.3 um2 of cells in a die of 324.000 x 568.080 um. The die follows from the partition's outline as
+Top describes, plus a 6 um strip east of the partitions that holds the link ports' buffers.
