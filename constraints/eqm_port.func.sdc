@@ -14,6 +14,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew
+# The memories' clock tables end at 227 ps, and the sign-off holds register clock pins to 60 ps at
+# TT, which is about 90 ps at SS. Every clock pin is kept under 100 ps at each corner.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Mode
 # Functional mode holds the scan enable and the test mode low. The layout flow sets
 # EQM_SCAN_FREE to leave scan_en open, so that its repair also sees the shift paths.
@@ -106,11 +111,9 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ilk_rx_clk]
 
 # The raw link resets assert asynchronously. Their paths to the reset synchronizers' first two
-# flops are bounded like a crossing, and none of their paths has a hold check. The layout flow
-# keeps the removal check, because the tester drives these ports synchronously in shift mode.
+# flops are bounded like a crossing, and none of their paths has a hold check. Scan shift holds
+# them released.
 set raw_resets [get_ports {ilk_tx_rst_n ilk_rx_rst_n}]
 set reset_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == DFFASRHQNx1_ASAP7_75t_R"] -filter "direction == input"]
 set_max_delay 1111 -ignore_clock_latency -from $raw_resets -to $reset_pins
-if {![info exists ::env(EQM_SCAN_FREE)] || !$::env(EQM_SCAN_FREE)} {
-    set_false_path -hold -from $raw_resets
-}
+set_false_path -hold -from $raw_resets

@@ -16,10 +16,32 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew
+# The memories' clock tables end at 227 ps, and the sign-off holds register clock pins to 60 ps at
+# TT, which is about 90 ps at SS. Every clock pin is kept under 100 ps at each corner.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Mode
 # Shift holds the scan enable and the test mode high.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# Raw resets
+# The tester holds every raw reset released while it shifts, as the scan shift simulation does,
+# so the synchronizers' flops see no reset edge in this mode.
+set_case_analysis 1 [get_ports {ilk_tx_rst_n ilk_rx_rst_n}]
+
+# Functional inputs of the scan flops
+# With scan_en high every scan flop takes SI, so no shift path ends at its D pin. The kit's scan
+# flop views condition their D checks on SE low but also carry an unconditioned default arc,
+# which the timer keeps under case analysis, so their hold checks are cut here. Setup between
+# registers stays, as the bound on the crossings among them, and paths from the inputs are cut
+# whole, so that no input keeps a setup check without its hold check. The project's scan check
+# proves that each cut pin is the D pin of a scan flop whose SE is held at 1 in this mode.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -hold -to $scan_data_pins
+set_false_path -from [all_inputs] -to $scan_data_pins
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
@@ -49,10 +71,6 @@ set_output_delay -clock ilk_tx_clk -max 2560 [get_ports {tx_data[*] tx_hdr[*]}]
 set_output_delay -clock ilk_tx_clk -min 0 [get_ports {tx_data[*] tx_hdr[*]}]
 set_input_delay -clock ilk_rx_clk -max 2560 [get_ports {xoff_calendar[*] xoff_valid}]
 set_input_delay -clock ilk_rx_clk -min -60 [get_ports {xoff_calendar[*] xoff_valid}]
-set_input_delay -clock ilk_tx_clk -max 2560 [get_ports ilk_tx_rst_n]
-set_input_delay -clock ilk_tx_clk -min -60 [get_ports ilk_tx_rst_n]
-set_input_delay -clock ilk_rx_clk -max 2560 [get_ports ilk_rx_rst_n]
-set_input_delay -clock ilk_rx_clk -min -60 [get_ports ilk_rx_rst_n]
 
 # Scan chains
 # Chains 0 to 14 hold core_clk flops. Chain 15 holds the ilk_tx_clk flops and then the ilk_rx_clk flops.

@@ -21,6 +21,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew
+# The memories' clock tables end at 227 ps, and the sign-off holds register clock pins to 60 ps at
+# TT, which is about 90 ps at SS. Every clock pin is kept under 100 ps at each corner.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Mode
 # Functional mode holds the scan enable and the test mode low. The layout flow sets
 # EQM_SCAN_FREE to leave scan_en open, so that its repair also sees the shift paths.
@@ -125,12 +130,9 @@ foreach link {0 1 2 3} {
 # Crossings
 # Raw resets assert asynchronously. Every path from them, to the first two flops of a reset
 # synchronizer or through its test-mode bypass, is bounded like a crossing, and none has a hold check.
-# The layout flow keeps the removal check, because the tester drives these ports synchronously
-# in shift mode.
+# Scan shift holds them released.
 set raw_resets [get_ports {core_rst_n cfg_rst_n dn_rst_n ilk_tx_rst_n* ilk_rx_rst_n*}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n dn_rst_n}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {ilk_tx_rst_n* ilk_rx_rst_n*}] \
     -to [get_pins {u_port*/ilk_tx_rst_n u_port*/ilk_rx_rst_n}]
-if {![info exists ::env(EQM_SCAN_FREE)] || !$::env(EQM_SCAN_FREE)} {
-    set_false_path -hold -from $raw_resets
-}
+set_false_path -hold -from $raw_resets

@@ -19,10 +19,32 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew
+# The memories' clock tables end at 227 ps, and the sign-off holds register clock pins to 60 ps at
+# TT, which is about 90 ps at SS. Every clock pin is kept under 100 ps at each corner.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Mode
 # Shift holds the scan enable and the test mode high.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# Raw resets
+# The tester holds every raw reset released while it shifts, as the scan shift simulation does,
+# so the synchronizers' flops see no reset edge in this mode.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n dn_rst_n ilk_tx_rst_n* ilk_rx_rst_n*}]
+
+# Functional inputs of the scan flops
+# With scan_en high every scan flop takes SI, so no shift path ends at its D pin. The kit's scan
+# flop views condition their D checks on SE low but also carry an unconditioned default arc,
+# which the timer keeps under case analysis, so their hold checks are cut here. Setup between
+# registers stays, as the bound on the crossings among them, and paths from the inputs are cut
+# whole, so that no input keeps a setup check without its hold check. The project's scan check
+# proves that each cut pin is the D pin of a scan flop whose SE is held at 1 in this mode.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -hold -to $scan_data_pins
+set_false_path -from [all_inputs] -to $scan_data_pins
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
@@ -42,14 +64,14 @@ source /opt/signoff/sdc.tcl
 
 # Tester budgets, each port on the clock of its own domain
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n cell_valid cell_queue[*] cell_sop cell_eop cell_bytes[*] cell_data[*]}]
+set core_inputs [get_ports {cell_valid cell_queue[*] cell_sop cell_eop cell_bytes[*] cell_data[*]}]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 [get_ports cell_ready]
 set_output_delay {*}$core -min 0 [get_ports cell_ready]
 
 set cfg [at_mean_arrival cfg_clk]
-set cfg_inputs [get_ports {cfg_rst_n axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_bready
+set cfg_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_bready
     axi_arvalid axi_araddr[*] axi_rready}]
 set_input_delay {*}$cfg -max 2000 $cfg_inputs
 set_input_delay {*}$cfg -min 0 $cfg_inputs
@@ -62,16 +84,14 @@ foreach link {0 1 2 3} {
     set tx [at_mean_arrival ilk_tx_clk$link]
     set_output_delay {*}$tx -max 2000 [get_ports "ilk${link}_tx_data\[*\] ilk${link}_tx_hdr\[*\]"]
     set_output_delay {*}$tx -min 0 [get_ports "ilk${link}_tx_data\[*\] ilk${link}_tx_hdr\[*\]"]
-    set_input_delay {*}$tx -max 2000 [get_ports ilk_tx_rst_n$link]
-    set_input_delay {*}$tx -min 0 [get_ports ilk_tx_rst_n$link]
     set rx [at_mean_arrival ilk_rx_clk$link]
-    set_input_delay {*}$rx -max 2000 [get_ports "ilk${link}_xoff\[*\] ilk${link}_xoff_valid ilk_rx_rst_n$link"]
-    set_input_delay {*}$rx -min 0 [get_ports "ilk${link}_xoff\[*\] ilk${link}_xoff_valid ilk_rx_rst_n$link"]
+    set_input_delay {*}$rx -max 2000 [get_ports "ilk${link}_xoff\[*\] ilk${link}_xoff_valid"]
+    set_input_delay {*}$rx -min 0 [get_ports "ilk${link}_xoff\[*\] ilk${link}_xoff_valid"]
 }
 
 set dn [at_mean_arrival dn_clk]
-set_input_delay {*}$dn -max 2000 [get_ports {dn_rst_n dn_in[*]}]
-set_input_delay {*}$dn -min 0 [get_ports {dn_rst_n dn_in[*]}]
+set_input_delay {*}$dn -max 2000 [get_ports dn_in[*]]
+set_input_delay {*}$dn -min 0 [get_ports dn_in[*]]
 set_output_delay {*}$dn -max 2000 [get_ports dn_out[*]]
 set_output_delay {*}$dn -min 0 [get_ports dn_out[*]]
 

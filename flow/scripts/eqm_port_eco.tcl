@@ -32,13 +32,10 @@ set core_outputs [get_ports {enq_full[*] rd_valid rd_addr[*] rd_free fr_valid fr
     lk_valid lk_addr[*] reg_rvalid reg_rdata[*]}]
 
 # Functional bounds in shift
-# Shift times the crossings and the raw link resets like any other path, and its hold repair
-# could stretch them past the one core period that the functional mode allows. The session
-# keeps the functional bounds, with the raw resets' functional arrival, so that hold repair
-# leaves them met.
+# Shift times the crossings like any other path, and its hold repair could stretch them past the
+# one core period that the functional mode allows. The session keeps the functional bounds, so
+# that hold repair leaves them met.
 if {$mode eq "shift"} {
-    set_input_delay -clock ilk_tx_clk -max 0 [get_ports ilk_tx_rst_n]
-    set_input_delay -clock ilk_rx_clk -max 0 [get_ports ilk_rx_rst_n]
     foreach {from to} {core_clk ilk_tx_clk ilk_tx_clk core_clk ilk_rx_clk core_clk core_clk ilk_rx_clk} {
         set_max_delay 1111 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     }
@@ -126,7 +123,10 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 # Their hold at FF and setup at SS pull against each other by a few ps, and a session with both
 # corners reads them with one mean clock arrival for both. A report session at SS writes each
 # register's setup slack, and a pad session at FF puts one LVT buffer before each register that
-# misses the hold margin and has the setup slack at SS to pay for it.
+# misses the hold margin and has the setup slack at SS to pay for it. The SLVT buffer gives the
+# most delay at FF for its delay at SS of the kit's buffers. With its wire it costs up to 20 ps at
+# SS and adds about 10 at FF, and this session reads setup about 4 ps better than the sign-off
+# (run port-9), so a register is padded only where 2 ps are left after that.
 set core_registers {}
 foreach pin [get_fanout -from $core_inputs -endpoints_only] {
     if {[string first / [get_full_name $pin]] > 0} {
@@ -152,7 +152,7 @@ if {$repair eq "pad"} {
     foreach pin $core_registers {
         set name [get_full_name $pin]
         if {[get_property $pin slack_min] < $hold_margin && [dict exists $setup_slack $name]
-            && [dict get $setup_slack $name] > 25} {
+            && [dict get $setup_slack $name] > 26} {
             lappend padded $name
         }
     }
@@ -190,7 +190,7 @@ if {$repair eq "setup"} {
     repair_timing -hold -hold_margin $hold_margin
 } elseif {$repair eq "pad"} {
     foreach name $padded {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name] \
             -buffer_name hold_eco -net_name hold_eco_net
     }
 } else {
