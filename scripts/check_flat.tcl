@@ -282,7 +282,7 @@ if {"slew" in $items} {
         }
     }
     if {![llength $slew_limits]} {
-        puts "NONE clock_slew/$mode/$corner: $sdc sets no set_max_transition -clock_path, so nothing is judged; worst clock-network slew [ps $worst] ps at $worst_pin over [llength $network] pins, for information"
+        result clock_slew/$mode/$corner 0 "$sdc sets no set_max_transition -clock_path; worst clock-network slew [ps $worst] ps at $worst_pin over [llength $network] pins"
     }
     foreach {limit clocks} $slew_limits {
         set over 0

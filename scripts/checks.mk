@@ -95,10 +95,44 @@ check-floorplan:
 	$(call floorplan_level,eqm_top,$(CHECK_TOP_DEF),$(TOP_MACRO_LEFS))
 	$(call collect,$(CHECKS)/floorplan_eqm_port.log $(CHECKS)/floorplan_eqm_top.log,$(CHECKS)/floorplan.rpt)
 
+# The shift mode's false paths to the scan flops' D pins, proved at each level with its own SDC
+# $(call scan_d_level,LEVEL,NETLISTS,SDC,LOG)
+define scan_d_level
+	@SCAN_D_LEVEL=$(1) SCAN_D_NETLISTS="$(2)" SCAN_D_SDC=$(3) \
+	    $(call pnr_script,scripts/check_scan_d.tcl) > $(4) 2>&1 || true
+	@grep -q '^check_scan_d: $(1), ' $(4) || echo "FAIL check_scan_d/$(1): the check did not finish, see $(4)" >> $(4)
+
+endef
+.PHONY: check-scan-d
+check-scan-d: THREADS = $(CHECK_THREADS)
+check-scan-d:
+	mkdir -p $(CHECKS)
+	$(call scan_d_level,eqm_port,$(FLAT_PORT_NETLIST),constraints/eqm_port.shift.sdc,$(CHECKS)/scan_d_eqm_port.log)
+	$(call scan_d_level,eqm_top,$(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST),constraints/eqm_top.shift.sdc,$(CHECKS)/scan_d_eqm_top.log)
+	$(call collect,$(CHECKS)/scan_d_eqm_port.log $(CHECKS)/scan_d_eqm_top.log,$(CHECKS)/scan_d.rpt)
+
+# The tester budgets of the top's link ports in shift, against each port's own link clock, one
+# corner a session on the top as the sign-off reads it
+LINK_PORT_VIEWS ?= $(PORT_BUILD)/views
+# $(call link_session,CORNER,SDC,LOG)
+define link_session
+	@LINK_CORNER=$(1) LINK_SDC=$(2) LINK_WORK=$(CHECKS) LINK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	LINK_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) LINK_PORT_VIEWS=$(LINK_PORT_VIEWS) \
+	    $(call pnr_script,scripts/check_link_ports.tcl) > $(3) 2>&1 || true
+	@grep -q '^check_link_ports: $(1), ' $(3) || echo "FAIL check_link_ports/$(1): the session ended early, see $(3)" >> $(3)
+
+endef
+.PHONY: check-link-ports
+check-link-ports: THREADS = $(CHECK_THREADS)
+check-link-ports:
+	mkdir -p $(CHECKS)
+	$(foreach corner,$(FLAT_CORNERS),$(call link_session,$(corner),constraints/eqm_top.shift.sdc,$(CHECKS)/link_ports_$(corner).log))
+	$(call collect,$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/link_ports_$(corner).log),$(CHECKS)/link_ports.rpt)
+
 # Every check runs, and the target fails afterwards if any of them failed
 checks:
 	status=0; \
-	for target in check-flat check-clocks check-cells check-floorplan; do \
+	for target in check-flat check-clocks check-cells check-floorplan check-scan-d check-link-ports; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -108,7 +142,8 @@ checks:
 SELFTEST := $(CHECKS)/selftest
 CHECKS_CASES := cells_hold_heavy.def:hold_buffers/eqm_port/SS:cells cells_slvt_heavy.def:slvt/eqm_port:cells \
     top_config_wide_gap.mk:outline:floorplan eqm_top.func.hold_break.sdc:hold/func/SS:flat \
-    eqm_top.func.late_clock.sdc:insertion/core_clk/SS:flat eqm_top.func.slew_limit.sdc:clock_slew/func/SS:flat
+    eqm_top.func.late_clock.sdc:insertion/core_clk/SS:flat eqm_top.func.slew_limit.sdc:clock_slew/func/SS:flat \
+    eqm_port.shift.scan_en_low.sdc:scan_d/eqm_port:scan_d eqm_top.shift.link_short.sdc:link_budget/ilk_rx_clk0/SS:link
 checks-selftest:
 	mkdir -p $(SELFTEST)
 	@status=0; \
@@ -117,6 +152,13 @@ checks-selftest:
 	    if [ $$kind = cells ]; then \
 	        CELLS_LEVEL=eqm_port CELLS_DEF=tests/cases/$$case CELLS_LEFS= CELLS_TABLE=$(SELFTEST)/$$case.txt \
 	            openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_cells.tcl > $$log 2>&1 || true; \
+	    elif [ $$kind = scan_d ]; then \
+	        SCAN_D_LEVEL=eqm_port SCAN_D_NETLISTS=$(FLAT_PORT_NETLIST) SCAN_D_SDC=tests/cases/$$case \
+	            $(call pnr_script,scripts/check_scan_d.tcl) > $$log 2>&1 || true; \
+	    elif [ $$kind = link ]; then \
+	        LINK_CORNER=SS LINK_SDC=tests/cases/$$case LINK_WORK=$(SELFTEST) LINK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	        LINK_TOP_SPEF=$(subst CORNER,SS,$(FLAT_TOP_SPEF)) LINK_PORT_VIEWS=$(LINK_PORT_VIEWS) \
+	            $(call pnr_script,scripts/check_link_ports.tcl) > $$log 2>&1 || true; \
 	    elif [ $$kind = floorplan ]; then \
 	        CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=eqm_top CHECK_CONFIG=tests/cases/$$case \
 	            openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1 || true; \
