@@ -104,6 +104,7 @@ $(TOP_FINAL)/eqm_top.gds: $(TOP_WORK)/final.sha
 	$(call top_layout,finish) > $(TOP_FINAL)/flow.log 2>&1 || { tail -n 40 $(TOP_FINAL)/flow.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/eqm_top.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/eqm_top.v
+	cp $(TOP_REPORTS)/scan_chains.txt $(TOP_FINAL)/scan_chains.txt
 	SPEF_ODB=$(TOP_RESULTS)/6_final.odb SPEF_PREFIX=$(TOP_FINAL)/eqm_top \
 	    $(call pnr_script,flow/scripts/eqm_top_spef.tcl) > $(TOP_FINAL)/spef.log 2>&1 \
 	    || { tail -n 20 $(TOP_FINAL)/spef.log; exit 1; }
