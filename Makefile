@@ -36,6 +36,7 @@ FORCE:
 help:
 	@echo "lint sim synth-port synth-top equiv-port gp-port place-port timing-port check-port check-selftest"
 	@echo "route-port final-port views-port early-port early-top picture-port ci model doc"
+	@echo "checks checks-selftest check-views check-views-selftest handoff handoff-selftest signoff"
 
 # Lint, with the memories' models and the kit's cells as the testbench compiles them
 LINT := verilator --lint-only --timing --timescale 1ns/1ps -Wno-SPECIFYIGN
@@ -257,6 +258,7 @@ TOP_EARLY_INPUT ?= $(TOP_NET)
 include flow/eqm_top/top.mk
 include scripts/checks.mk
 include tb/gate/gate.mk
+include scripts/handoff.mk
 .PHONY: early-port early-top
 early-port: $(PORT_PLACE_DEF)
 	$(SIGNOFF) run signoff/eqm_port.toml --early $(PORT_PLACE_DEF)
@@ -300,7 +302,7 @@ ci:
 # the partition and then on the top, and the project's own checks. Every step after the layout runs
 # even where an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := checks scan-sim-port scan-sim-top reset-sim-port reset-sim-top
+OWN_CHECKS := checks check-views scan-sim-port scan-sim-top reset-sim-port reset-sim-top
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory THREADS=8 final-port views-port

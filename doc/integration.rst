@@ -39,7 +39,14 @@ Clocks
 
 Inside the block, core_clk reaches every partition flop and SRAM clock pin within 600 ps of the core_clk
 pin, with at most 100 ps of skew across levels and 80 ps within one. The other clocks arrive within
-350 ps with 80 ps of skew. The top's timing views give the exact insertion at each clock pin.
+350 ps with 80 ps of skew. On the layouts of the whole sign-off runs, ``make checks`` read 544.8 ps of
+core_clk insertion at SS with 66.5 ps of skew across levels, and at most 240.1 ps (cfg_clk at SS)
+and 21.4 ps of skew for the other clocks.
+
+The exact insertion at each clock pin is in the timing views, as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of that pin at each corner. The views are written with no source
+latency, so the chip balances its own tree against these arcs. The top has no registers of its own on
+the link clocks, which go straight to their partition, so their insertion is the partition's.
 
 A link clock may stop, for example while its PCS is down. Its link then sends nothing, the core stops
 picking for it as soon as its reset is asserted, and the other links go on. A core reset while a link
@@ -54,9 +61,29 @@ Resets
 
 Every domain has its own asynchronous, active-low reset. Each may be asserted alone at any time, in any
 order and with any overlap with the others, and each must stay low for at least the minimum length that
-the specification gives under Resets (8 cycles of its own clock, and at least 8 core cycles for a link
-reset). A reset can be asserted while its clock is stopped. It then takes effect on the core side at
-once and on the link side when the clock starts.
+the specification gives under Resets. A reset can be asserted while its clock is stopped. It then takes
+effect on the core side at once and on the link side when the clock starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Minimum low time
+   * - core_rst_n
+     - 8 core_clk cycles (8.9 ns)
+   * - cfg_rst_n
+     - 8 cfg_clk cycles (17.8 ns)
+   * - dn_rst_n
+     - 8 dn_clk cycles (8.0 ns)
+   * - ilk_tx_rst_nN, ilk_rx_rst_nN
+     - 8 cycles of the link clock, and never less than 8 core_clk cycles (20.8 ns with the link clock
+       running)
+
+Each reset port reaches only the asynchronous first two stages of a synchronizer in every domain
+that it clears. The block's constraints bound the raw resets by ``set_max_delay`` to those stages,
+which the timing views do not carry, so the views hold plain checks on these ports. The chip must
+time its reset drivers as asynchronous and keep its own bound on them.
 
 We suggest this order at power-up.
 
@@ -72,10 +99,9 @@ We suggest this order at power-up.
    after its last receive or core reset, and STATUS bits 11:8 show which links have.
 
 A core reset loses every stored cell. A link's TX reset loses the bursts in that link's FIFO and
-finishes the packets it broke with an error end, except in two cases that the specification lists,
-where the receiver sees a packet without an end or a continuation without a start. A receive reset
-stops the link until a new calendar arrives.
-The cfg reset abandons an AXI access in progress and touches nothing else.
+finishes the packets it broke with an error end, except in the two cases listed under Known limits.
+A receive reset stops the link until a new calendar arrives. The cfg reset abandons an AXI access in
+progress and touches nothing else.
 
 Scan
 ====
@@ -103,8 +129,16 @@ The block is timed in two modes: ``func``, with scan_en and test_mode at 0, and 
 1 and every clock port carrying the same 100 MHz tester clock in phase. Capture at speed is not part of
 either mode and is not timed. Chains hold at most about 1,000 flops and are grouped by clock domain,
 with a lockup latch where one changes domain, as in each partition's chain 15. Every chain ends on a
-flop's inverted output, so the chip's patterns must expect the inversion of each SDFH stage. The two DFFASRHQNx1 flops of each reset synchronizer are
-the only flops outside the chains, and the chip's test patterns must treat them as such.
+flop's inverted output, so the chip's patterns must expect the inversion of each SDFH stage. The two
+DFFASRHQNx1 flops of each reset synchronizer are the only flops outside the chains, and the chip's
+test patterns must treat them as such.
+
+The hand-off gives the order of every chain in a report per level, one line per member from scan_in
+to scan_out, with its chain, position, clock and instance. The lockup latch of partition chain 15 is
+a member like a flop. At the top, partition N's chain k is the top's chain 8+16N+k, and its members
+are those of the partition's report under ``u_portN``. Before a report is handed off, each chain is
+traced through the final netlist of its level, across buffers, inverters and delay cells, and the
+report must name the same members in the same order.
 
 Pins
 ====
@@ -125,10 +159,11 @@ Pins
    * - south
      - dn_out, bit i straight below dn_in[i], so the chip's bus keeps the same bit order on both sides
 
-The die follows from the partition's outline. With the current outline of 131.922 x 131.760 um it
-comes to 317.952 x 568.080 um, against the 290 x 410 um of the plan, and both are set again after
-placement of the partition. The timing at the
-pins is the specification's limit, counted from the mean clock arrival at the block's port registers.
+The die follows from the partition's outline of 131.922 x 131.760 um, and with the 6 um east strip
+for the link port buffers of run top-12 it is 324.000 x 568.080 um. Signal pins are on M4 and M6 on
+the west and east edges and on M5 and M7 on the north and south edges, as the top's abstract shows.
+The timing at the pins is the specification's limit, counted from the mean clock arrival at the
+block's port registers.
 
 .. list-table::
    :header-rows: 1
@@ -186,42 +221,152 @@ RVALID and RREADY, with 16-bit addresses and 32-bit data. There is no WSTRB, so 
 word, and no AWPROT or ARPROT. At most one write and one read are in progress. The block answers OKAY,
 or SLVERR for an address outside its map.
 
-Hand-off
-========
+Power
+=====
 
-Each level (the top and the partition) is handed off with these views.
+The partition's supply pins VDD and VSS are straps on M6. The top's grid runs to M9 and joins the
+partitions from M7, and the chip connects to it on M9, where its bump array meets the grid. The
+top's sign-off feeds each rail at 104 points on every second M9 strap, 43.2 um apart, which stand
+for the bumps.
+
+The static IR drop is at most 3% of the 0.7 V typical supply per rail. Because the drops of the two
+levels add, the share is 1% (7 mV) inside each partition and 2% (14 mV) at the top. The top's figure
+holds for supply at the feed points above, so a bump plan of the chip that differs must be checked
+again at the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 20 30 20
 
-   * - View
-     - Contents
-   * - partition abstract
-     - the partition's LEF and its Liberty timing views at SS, TT and FF, written from constraints
-       without the driving-cell lines so that the top's timing counts the driver once
-   * - GDS
-     - the partition's layout and the top's, merged with the partitions and the macros
-   * - netlists
-     - the synthesized netlist and the final netlist of each level
-   * - parasitics
-     - SPEF of each level at each corner
-   * - constraints
-     - SDC of each level for the two modes, ``func`` and ``shift``
-   * - hold-buffer report
-     - per level and corner, the hold buffers and delay cells as a share of the level's cell area,
-       against 8% per partition and 10% at the top
-
-The run records name the run that built each view. Timing figures on macro paths rest on the kit's
-typical-only macro views and are estimates.
-
-Power
-=====
+   * - Level
+     - Share of 3%
+     - Measured
+     - Run
+   * - eqm_port
+     - 1% (7 mV)
+     - 0.33%
+     - whole sign-off, partition
+   * - eqm_top
+     - 2% (14 mV)
+     - 3.06% (21.4 mV at u_length_ram), open
+     - whole sign-off, top-12
 
 Each macro instance is charged 4 mW (fakeram7_256x256), 1 mW (fakeram7_256x32) or 1.5 mW
 (fakeregfile_128x64) on top of its own Liberty power, which makes 43 mW for the 18 macros. The
 standard-cell power comes from the testbench's workload run, which loads two links at a time at full
-rate and all four at some point, and the run records give it once it has been made. The static IR drop
-is at most 3% of the 0.7 V typical supply per rail, shared as 1% (7 mV) inside each partition and 2%
-(14 mV) at the top. The partitions' supply pins are on M6, and the top's grid runs to M9, where the chip
-connects to it.
+rate and all four at some point, and the run records give it once it has been made.
+
+Hand-off
+========
+
+``make handoff`` writes the hand-off into build/handoff, one folder a level, from the final layouts
+and the partition's views that the whole sign-off reads. It writes the top's timing views and
+abstract itself. Each file is listed in build/handoff/MANIFEST.txt with the target that made it, its
+size, its SHA-256 and its source, under the commit of the working tree and a note of every tracked
+file that differs from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - File
+     - Made by
+     - Contents
+   * - eqm_port.gds, eqm_top.gds
+     - final-port, final-top
+     - the layouts, the top's merged with the partitions and the memories
+   * - eqm_port.lef, eqm_top.lef
+     - views-port, handoff
+     - abstracts: the partition's for the top, the top's for the chip
+   * - eqm_port_{SS,TT,FF}.lib, eqm_top_{SS,TT,FF}.lib
+     - views-port, handoff
+     - timing views, one corner a session
+   * - eqm_port.v, eqm_top.v
+     - final-port, final-top
+     - final netlists
+   * - eqm_port_{SS,TT,FF}.spef, eqm_top_{SS,TT,FF}.spef
+     - final-port, final-top
+     - parasitics per corner. The kit has one set of extraction rules, so the three corners carry the
+       same wires.
+   * - eqm_port.{func,shift}.sdc, eqm_top.{func,shift}.sdc
+     - source
+     - the constraints of both modes as the sign-off reads them
+   * - eqm_port_scan_chains.txt, eqm_top_scan_chains.txt
+     - place-port, place-top
+     - scan chain order, traced against the final netlist
+   * - eqm_port_hold_buffers.txt, eqm_top_hold_buffers.txt
+     - handoff
+     - hold buffers and delay cells per corner, against 8% per partition and 10% at the top
+
+The target stops before it writes anything if an input is missing or empty, if the top's layout
+digests do not name exactly the partition abstract, views and GDS that are handed off, or if a chain
+report does not match its netlist. ``make handoff-selftest`` shows each of these checks failing on a
+bad input (a chain report with two flops swapped, a layout digest that names another slow view, a
+missing file) where the good input passes.
+
+The hold-buffer report uses the own check's script and limits. One database holds the hold repair of
+every corner, so its three rows carry the same figures. On the layouts of the whole sign-off runs,
+``make checks`` read 7.55% at the partition and 3.82% at the top.
+
+Timing views
+------------
+
+Each view is written at one corner, from the functional constraints without their
+``set_driving_cell`` lines, because the chip's own cells drive the pins, and with no source
+latency. Its clock-to-output arcs carry no derates, so that the chip's own derates apply to them as to
+any cell. Its setup and hold arcs include the level's derates (0.95 early, 1.05 late) and no clock
+uncertainty, which the chip's constraints give. The view of a level holds only what crosses its
+pins, so paths inside it are signed off with the level and are not in the view.
+
+``make check-views`` compares the partition's three views with flat timing of its final netlist and
+SPEF in the router, at the same corner, under the partition's functional constraints without the
+driving cells. Every clock-to-output, setup and hold table is compared at two points: at zero slew
+and the least load, and at 80 ps of clock and data slew with about 11.5 fF of load. A table point
+fails when view and flat timing differ by more than 5 ps. The raw link resets (ilk_tx_rst_n,
+ilk_rx_rst_n) are listed and not compared, because the constraints bound them by ``set_max_delay``
+to their synchronizers and the views carry plain checks instead.
+
+On the partition builds of 10:54, 11:32 and 11:56 on 24 December, each view passed with 6,448 table
+points. The largest differences were 0.76 ps on a clock-to-output arc, 0.06 ps on hold and 3.51 ps on
+setup (the rd_rdata inputs at 80 ps of slew, at every corner). The tolerance of 5 ps clears that with
+1.5 ps to spare, and it is below the top's hold margin at sign-off (+5.3 ps at FF, run top-12), so
+any view error that passes is smaller than that margin. ``make check-views-selftest`` judges three
+bad views at SS, and each must fail on its own arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad view
+     - Result on the build of 11:32
+   * - the clock-to-output table of tx_data[5] 25 ps late
+     - fails on that table at both points (+25.3 ps)
+   * - the fall hold table of xoff_calendar[3] 8 ps short
+     - fails on that table at both points (-8.0 ps)
+   * - the TT view judged as the SS one
+     - fails on 5,961 of 6,448 points, by up to 151 ps
+
+A view written from the constraints with their ``set_driving_cell`` lines came out the same as the
+product view, so the router's view writer does not count the drivers, and that case is no bad view.
+The top's views are written the same way and are not compared with flat timing. ``make checks``
+times the two levels flat with both netlists.
+
+Known limits
+============
+
+The TX reset misses two cases of review case R3-3, which the specification lists under Resets.
+
+* Packet P of a channel goes out as B1 (256 bytes, start of packet) and B2 (44 bytes, end). B1
+  reaches the wire, B2 is picked, and the TX reset asserts before B2 is written. B2 is discarded with
+  every burst picked before the reset, so no burst carries P's error end, and the receiver sees the
+  channel's next packet start after B1 without an end.
+* B1 is picked and discarded before it reaches the wire. B2 then goes out after the reset with no start
+  of packet and an error end, on a channel that has no open packet at the receiver.
+
+A core reset cuts a burst on the wire without its closing control word, and the receiver sees a
+CRC24 error on it. No error end of packet can follow, because the core no longer knows the packet,
+so the receiver sees the channel's next burst start after one without an end, and must treat that as
+an error.
+
+Timing figures on memory paths rest on the kit's typical-only memory views and are estimates. At the
+top, the static IR drop (3.06%) and the link ports' budgets in the shift mode are open at sign-off.
