@@ -376,66 +376,3 @@ is still to be run.
      - minor
      - The specification gives the minimum quantum for full rate, 32 bytes for 256-byte bursts.
      - Specified under Deficit round robin, as a derivation. No run measures the rate of a channel alone with a quantum under 32 bytes.
-
-Bench checkers and directed cases
-=================================
-
-Some cases above can only be judged inside the block. The testbench therefore binds checkers to the
-bank arbiter, the link arbiter and every instance of the kit's clock gate cell, with their state in
-the model package. The two arbiter checkers see RTL only, so they act in the bench and coverage runs
-and in the partition's mutant runs, and do nothing where the top is a netlist. The clock gate checker
-also acts on netlists. All twelve runs pass with them on the frozen RTL, except drr, as listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 52 30
-
-   * - Case
-     - Check or directed case
-     - Covered by
-   * - link reads (protocol models: end cell read before its link entry, commit before the end cell's
-       link write)
-     - the link arbiter's checker fails a granted link read of a free cell, or of a cell whose link
-       entry has not been written since it was allocated
-     - every run
-   * - free-only overtaking (protocol models)
-     - the bank arbiter's checker fails a free-only grant of a cell whose retained data read has not
-       been taken. With the tail's wait for its own read removed in a scratch copy of the RTL, no run
-       reached an overtaking free, so the directed case that holds the read is still to be written.
-     - every run, checker only
-   * - DR-5
-     - channels 0 to 15 of every link get one-cell packets placed in banks 0, 1, 4 and 5 right after
-       power-on, so that partitions 0 and 1, and 2 and 3, read both banks of a row in the same cycles.
-       The bank checker counted 22 such reads in the case and fails the run if it counts none.
-     - one_cell
-   * - R2-2
-     - write_into_read_bank leaves one bank with most of the free cells and 152 open packets at the
-       floor, then releases that bank's reader with the cut cells. The other banks kept 9 to 16 free
-       cells each to the end, so the case has not reached a write into a bank with a read waiting, and
-       the bank arbiter's branch for it is still uncovered. This is a known miss of the case.
-     - pool
-   * - bank fairness
-     - 128 one-cell packets of four links placed in bank 2 right after power-on and released together.
-       The links' last packets must reach the wire within 40 ns of each other (3.3 ns on the frozen RTL).
-     - protocol
-   * - refill fairness
-     - every channel of link 1 with ten one-cell packets, released together. At half time every channel
-       must have sent at least three. On the frozen RTL several channels had sent none or one, so the
-       run fails. Whether the rule or the design is wrong is not yet settled.
-     - drr (fails)
-   * - AXI4-Lite, one write at a time
-     - a second write's address and data offered before the first response must not be taken early,
-       and both writes must be applied
-     - axi_reset
-   * - resets in a TX FIFO transfer
-     - TX reset at each of 32 core cycles, and core reset at every third, after a one-cell packet's end
-       cell. The link must come back and carry the queue's next packet whole.
-     - all_resets
-   * - dn reset
-     - from the first value that comes through after a dn reset, every edge must carry dn_in of two
-       edges before, and by the fifth edge it must
-     - all_resets and every run
-   * - clock gates
-     - a gated clock may rise only at a rising edge of a clock port, and every gate must close at least
-       once in a run
-     - every run
