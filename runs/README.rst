@@ -10,26 +10,28 @@ WNS and TNS are setup, hold is the worse of the two modes, overflow is the globa
 is the router's count after detailed routing. Area is the design area that the flow reports, with
 its utilization of the core.
 
-======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
-Run     Design and flow                               Stage reached                 WNS (ps)  TNS (ps)   Hold (ps)              Overflow  DRC         Area (um2)
-======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
-port-1  64 channels, 16 FIFO lines, 143.8 x 143.9 um  detailed placement            -41.3     -392.4     -30.1 (shift)          0.0993    not routed  12,271 (61%)
-port-2  40 channels, 16 FIFO lines, 128.6 x 128.5 um  detailed placement,           not run   not run    not run                0.0996    not routed  9,672 (61%)
-                                                      supply check failed
-port-3  as port-2, lockup latch supplies connected    detailed placement,           +21.3     0          -64.2 (shift)          0.0996    not routed  9,672 (61%)
-                                                      check-port passed   
-port-4  40 channels, 20 FIFO lines, 131.9 x 131.8 um  detailed placement,           -15.9     -21.5      -28.0 (shift)          0.0992    not routed  10,153 (60%)
-                                                      check-port passed   
-port-5  as port-4, RTL at commit 101a2ec              detailed placement            -21.4     -78.7      -51.4 (shift)          not read  not routed  10,207 (61%)
-port-6  58,522 cells (06bbde8), stock clock tree      routed, no ECO, sign-off      +6.4      0          -206.9 (shift)         18        0 (router)  11,144 (66%)
-                                                                                                                                tracks
-port-7  as port-6, SLVT tree, M5 clock wires, ECO     routed, sign-off              -14.7     -58.5      +8.6 (shift)           not kept  0 (router)  10,988 (65%)
-        in func then shift
-port-8  58,630 cells (8f5400c), ECO in func, shift    routed (final-port),          +3.9      0          +3.6 (func)            43        0 (router)  11,008 (65%)
-        and func again                                sign-off slack passed                                                     tracks
-port-9  58,797 cells (bbf3831), ECO wires from SPEF,  routed (final-port),          +0.7      0          +5.7 (func)            52        0 (router)  11,182 (66%)
-        core input registers padded per corner        sign-off slack passed                                                     tracks
-======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
+=======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
+Run      Design and flow                               Stage reached                 WNS (ps)  TNS (ps)   Hold (ps)              Overflow  DRC         Area (um2)
+=======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
+port-1   64 channels, 16 FIFO lines, 143.8 x 143.9 um  detailed placement            -41.3     -392.4     -30.1 (shift)          0.0993    not routed  12,271 (61%)
+port-2   40 channels, 16 FIFO lines, 128.6 x 128.5 um  detailed placement,           not run   not run    not run                0.0996    not routed  9,672 (61%)
+                                                       supply check failed
+port-3   as port-2, lockup latch supplies connected    detailed placement,           +21.3     0          -64.2 (shift)          0.0996    not routed  9,672 (61%)
+                                                       check-port passed   
+port-4   40 channels, 20 FIFO lines, 131.9 x 131.8 um  detailed placement,           -15.9     -21.5      -28.0 (shift)          0.0992    not routed  10,153 (60%)
+                                                       check-port passed   
+port-5   as port-4, RTL at commit 101a2ec              detailed placement            -21.4     -78.7      -51.4 (shift)          not read  not routed  10,207 (61%)
+port-6   58,522 cells (06bbde8), stock clock tree      routed, no ECO, sign-off      +6.4      0          -206.9 (shift)         18        0 (router)  11,144 (66%)
+                                                                                                                                 tracks
+port-7   as port-6, SLVT tree, M5 clock wires, ECO     routed, sign-off              -14.7     -58.5      +8.6 (shift)           not kept  0 (router)  10,988 (65%)
+         in func then shift
+port-8   58,630 cells (8f5400c), ECO in func, shift    routed (final-port),          +3.9      0          +3.6 (func)            43        0 (router)  11,008 (65%)
+         and func again                                sign-off slack passed                                                     tracks
+port-9   58,797 cells (bbf3831), ECO wires from SPEF,  routed (final-port),          +0.7      0          +5.7 (func)            52        0 (router)  11,182 (66%)
+         core input registers padded per corner        sign-off slack passed                                                     tracks
+port-10  as port-9, shift D-pin hold cut, resets held  routed (final-port),          +7.2      0          +0.1 (func)            not read  0 (router)  10,969 (65%)
+         in shift, SLVT pads (constraints d064d69)     sign-off slack passed
+=======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
 The runs that decided something have a record of their own: "port-2: lockup latch without
@@ -71,13 +73,16 @@ top-11  final partition views of 05:32,               GDS; sign-off figures     
         33,041 cells, commit 76065f4, 8 threads
 top-12  as top-11, 6 um east strip for the link       GDS; sign-off figures         +28.5     0          +5.3       692         0           6,483
         port buffers, commit 8b6679d, 6 threads
+top-13  port-10's views, memory grids (aa15c6c),      GDS; sign-off slack only      -24.3     -41.6      +9.4       not read    0           not read
+        constraints d064d69, 8 threads
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
 and link ports of the first top placements" covers runs top-1 to top-3, and "Top placement and
 global route with the 40-channel partition" covers runs top-4 to top-6 with the review's
 allocation, read-bus and pass-through figures. "Top placement on the partition's own views"
-covers top-7, and "Top layout with an east strip for the link ports" covers top-12.
+covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
+round 1" covers port-10 and top-13.
 
 Runs of the testbench
 =====================
