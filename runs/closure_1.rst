@@ -71,9 +71,11 @@ link banks                      14.3 mV           4.2 mV
 data banks                      8.7 mV            4.7 mV
 ==============================  ================  ================
 
-That analysis reads 20% above the sign-off at the memories. The sign-off's ir check on top-13 had
-not finished when this record was written. The worst partition cell adds the partition's own drop
-(0.30% VDD, 0.33% VSS in its last whole run) to the top's at its pins: 0.58% and 0.61%.
+That analysis reads 20% above the sign-off at the memories. The sign-off's ir check on top-13
+(``--only ir``) passes at 1.06% on VDD (7.41 mV at u_length_ram) and 1.04% on VSS (7.27 mV at a
+standard cell near it), against 3.06% on both rails in top-12. The worst partition cell adds the
+partition's own drop (0.30% VDD, 0.33% VSS in its last whole run) to the top's at its pins, 0.58%
+and 0.61% by the router's analysis.
 
 Margins
 -------
