@@ -41,10 +41,13 @@ set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n dn_rst_n ilk_tx_rst_n* ilk_
 # registers stays, as the bound on the crossings among them, and paths from the inputs are cut
 # whole, so that no input keeps a setup check without its hold check. The project's scan check
 # proves that each cut pin is the D pin of a scan flop whose SE is held at 1 in this mode.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-set_false_path -hold -to $scan_data_pins
-set_false_path -from [all_inputs] -to $scan_data_pins
+# The synthesized netlist has no scan flops yet, so the cut waits for the layout's.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+    set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    set_false_path -hold -to $scan_data_pins
+    set_false_path -from [all_inputs] -to $scan_data_pins
+}
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
