@@ -37,6 +37,7 @@ help:
 	@echo "lint sim synth-port synth-top equiv-port gp-port place-port timing-port check-port check-selftest"
 	@echo "route-port final-port views-port early-port early-top picture-port ci model doc"
 	@echo "checks checks-selftest check-views check-views-selftest handoff handoff-selftest signoff"
+	@echo "reset-bench reset-bench-selftest"
 
 # Lint, with the memories' models and the kit's cells as the testbench compiles them
 LINT := verilator --lint-only --timing --timescale 1ns/1ps -Wno-SPECIFYIGN
@@ -259,6 +260,7 @@ include flow/eqm_top/top.mk
 include scripts/checks.mk
 include tb/gate/gate.mk
 include scripts/handoff.mk
+include scripts/reset_bench.mk
 .PHONY: early-port early-top
 early-port: $(PORT_PLACE_DEF)
 	$(SIGNOFF) run signoff/eqm_port.toml --early $(PORT_PLACE_DEF)
@@ -288,6 +290,8 @@ $(BUILD)/doc/%.html: doc/%.rst
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory reset-bench
+	$(MAKE) --no-print-directory reset-bench-selftest
 	$(SIGNOFF) run signoff/eqm_port.toml --only lock,design,bench,mutants -j 14
 	$(SIGNOFF) run signoff/eqm_top.toml --only lock,design,bench,mutants -j 14
 	$(MAKE) --no-print-directory THREADS=8 synth-port
@@ -302,7 +306,7 @@ ci:
 # the partition and then on the top, and the project's own checks. Every step after the layout runs
 # even where an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := checks check-views scan-sim-port scan-sim-top reset-sim-port reset-sim-top
+OWN_CHECKS := checks check-views scan-sim-port scan-sim-top reset-sim-port reset-sim-top reset-bench
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory THREADS=8 final-port views-port
