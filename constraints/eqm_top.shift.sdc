@@ -42,11 +42,13 @@ set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n dn_rst_n ilk_tx_rst_n* ilk_
 # whole, so that no input keeps a setup check without its hold check. The project's scan check
 # proves that each cut pin is the D pin of a scan flop whose SE is held at 1 in this mode.
 # The synthesized netlist has no scan flops yet, so the cut waits for the layout's.
+# The clock ports stay out of the inputs' cut: with them in it, every clock arrival carried the
+# exception's state, and one shift session of the partition had not ended after an hour.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
     set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
     set_false_path -hold -to $scan_data_pins
-    set_false_path -from [all_inputs] -to $scan_data_pins
+    set_false_path -from [all_inputs -no_clocks] -to $scan_data_pins
 }
 
 # Derates
