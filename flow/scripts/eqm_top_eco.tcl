@@ -2,6 +2,12 @@
 # Extracted wires replace the global routes' estimate. What still fails setup, hold or a limit is
 # repaired, routed and extracted again by the router's own routed repair (EQM_ROUTED_REPAIR).
 set_propagated_clock [all_clocks]
+
+# Setup margin
+# Setup is repaired to 25 ps above zero. The sign-off's own extraction prices the long clock wires
+# to the far data banks up to 18 ps slower than the router's, so their reads into the partitions
+# missed by 24.3 ps at SS (run top-13) where the router read +0.8 ps.
+set ::env(EQM_ECO_SETUP_MARGIN) 25
 source $::env(EQM_ROUTED_REPAIR)
 
 # Shift mode
