@@ -76,9 +76,10 @@ is still to be run.
        shared 2:1 row select, so one of them gets the wrong data.
      - serious as written
      - Each partition has its own 2:1 select in every row.
-     - one_cell, by volume only. The ports do not show which banks the allocation chose, and the
-       scoreboard checks every cell's data. The directed case and its coverage point are still to be
-       written.
+     - one_cell: the run starts with one-cell packets placed by the write turn, links 0 to 3 in
+       banks 0, 1, 4 and 5, which are then sent together, so that both banks of rows 0 and 2 are read by
+       two partitions over the same cycles, and then goes on by volume. The ports do not show the cycle
+       of each read, and the scoreboard checks every cell's data.
    * - DR-6
      - A core reset alone in mid-burst clears only the FIFO's write pointer. The read side then sees a
        stale fill level and sends old bursts again with a good CRC24.
@@ -205,8 +206,13 @@ is still to be run.
      - When only banks being read have free cells, the cell write finds no bank.
      - serious
      - The write takes such a bank, and that bank's read waits one cycle.
-     - pool and one_cell, by volume only. The ports do not show when the write takes a requested bank,
-       so no run is known to reach the case.
+     - pool: after a core reset, eight queues of link 0 take one bank each, bank 0 is emptied, and the
+       next 288 writes fill banks 1 to 7, so that only bank 0 has free cells. Cut cells then arrive in
+       every cycle while partition 0 waits to read bank 0, and each write takes bank 0 while the read
+       waits. The data of every cell is checked by the scoreboard. The arbiter's branch for a write
+       into a requested bank, which no run reached before, is covered by this case alone (56 cycles,
+       counted by a probe of the arbiter that is not kept). The same case holds a retained tail's read
+       behind the writes, as given under Protocol model counterexamples.
    * - R2-3
      - The plan has no programmable channel map, which the requirements ask of the AXI4-Lite registers.
      - serious
@@ -376,3 +382,298 @@ is still to be run.
      - minor
      - The specification gives the minimum quantum for full rate, 32 bytes for 256-byte bursts.
      - Specified under Deficit round robin, as a derivation. No run measures the rate of a channel alone with a quantum under 32 bytes.
+
+Protocol model counterexamples
+==============================
+
+Each variant of the protocol models that breaks one rule must fail in ``make model``, and each has a
+directed case in the top-level testbench. The specification describes the cases under Protocol models.
+A case that holds a bank only by traffic volume says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Model variants
+     - Directed case
+     - Run
+   * - queue_protocol_early_end_read
+     - 48 one-cell packets stored on link 0 channel 5 in XOFF, then 48 more back to back after its
+       release, while links 1 to 3 walk and read 16 channels each
+     - protocol
+   * - queue_protocol_early_free_only
+     - A one-cell packet of link 0 channel 8 takes row 0 of bank 0 while bank 0 is the only bank with
+       free cells. Its read as the retained tail waits behind cut cells written into bank 0 in every
+       cycle, and the channel's next packet commits among them. A free-only request issued before the
+       read lets row 0 be written again first, which the scoreboard sees in the packet's data. A copy
+       of the RTL whose refill does not wait for the tail's read (the self-test case
+       bench_refill_before_tail_read) fails the pool run and passes the other eleven. protocol also
+       sends a one-cell and a two-cell packet on channel 6 at gaps of 0 to 16 cycles, by volume.
+     - pool, protocol
+   * - queue_protocol_no_retained_tail
+     - a two-cell packet drains link 0 channel 7, and a packet of the same queue follows at each gap
+       of 0 to 31 cycles
+     - protocol
+   * - queue_protocol_early_commit
+     - two-cell packets into empty channels of an idle block, one at a time and then eight in
+       consecutive cycles
+     - protocol
+   * - queue_protocol_no_init, ingress_pipeline_no_init
+     - a core reset with every queue's tail valid and a packet open, then a one-cell and a two-cell
+       packet to each queue from the first cycle of cell_ready
+     - core_reset
+   * - queue_protocol_low_reserve, ingress_pipeline_low_reserve,
+       ingress_pipeline_aged_count_low_reserve
+     - RESERVE at 100 and every valid queue cut at the floor in consecutive cycles, with FREE_COUNT and
+       CUT_COUNT checked
+     - protocol
+   * - ingress_pipeline_no_last_write_bypass, ingress_pipeline_word_bypass
+     - cells of queue 74 at gaps of 0, 1 and 2 cycles, then packets of queues 74, 75 and 74 in all gap
+       patterns and pairs of sizes, and the same on queues 212 and 213
+     - protocol
+
+Surviving mutants
+=================
+
+The sign-off's mutant check of the RTL at commit bbf3831 left seven survivors at each level. Three of
+them now have a case that fails on them, and top 98 is still open. For the others the table gives the
+reason why we expect no port test to fail them. These reasons come from reading the RTL and are not
+proofs, so the mutants stay survivors. The kills were seen in Verilator on a copy of the RTL that
+carries one mutant at a time, with every run of the testbench, and the figures in the table come from
+those runs and the same runs on the frozen RTL, not from the sign-off. The sign-off's mutant check of
+the new testbench at the top catches 27 of 30 and 19 of 20, with top 28, 92 and 109 caught by the runs
+named here and top 0, 17, 29 and 98 left. At the partition it catches 27 of 30 and 16 of 20, with the
+same seven survivors as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
+
+   * - Mutant
+     - Change
+     - Case, or why none
+     - Run
+   * - top 28
+     - bank 2's round robin skips partition 2's reads after a grant to partitions 0 and 1
+     - bank_share: one-cell packets of 32 channels on each link, all in bank 2, sent together. The
+       links' last packets must reach the wire within 40 ns of each other. They come 3.3 ns apart, and
+       102.2 ns with the mutant.
+     - protocol
+   * - top 92
+     - the AXI slave takes a write address while it still holds one
+     - pipelined_writes: a second write's address and data offered from the cycle after the first
+       one's handshakes. The mutant takes the second address before the first response and loses a
+       response.
+     - axi_reset
+   * - top 109
+     - channel 13 of partition 3 takes a window with no next cell as a two-cell burst
+     - equal_pair on link 3 channels 12 and 13, two-cell packets on equal quanta: 64 bytes against
+       256, beyond the bound of 128
+     - drr
+   * - top 0
+     - channel 39 of partition 1 leaves walker 0's charge out of its state enable
+     - none. A walker's charge lands in the cycle after the burst's last cell joins the burst. In that
+       cycle the walker still offers the channel its window, or steals it for another channel, or the
+       data read of its last pop reaches the channel, so the enable is already high.
+     -
+   * - top 17
+     - the settings clock gate of channel 8 of partition 1 runs on the inverted clock
+     - none. QUANTUM, LIMIT and CHANNEL_MAP of that channel then load half a cycle early, in the cycle
+       of the write. The ports bound the moment a register write takes effect only by its handshake and
+       its response.
+     -
+   * - top 29, partition 99
+     - the receive side of the XOFF crossing ignores its own reset (top 29, partition 0), or never sees
+       the core reset (partition 99)
+     - none. The core side's hold closes the receive side through every core reset and receive reset.
+       The receive side's own reset moves only its first and last receive cycle, in which a calendar
+       may be either taken or ignored.
+     -
+   * - top 98
+     - channel 14 of partition 1 takes every window of walker 1 as holding a next cell
+     - open. It matters only in a cycle in which walker 1 offers the channel its head alone. Two further
+       cases in drr (walkers handing channels over in multi-burst packets, and the second walker carrying
+       on behind a busy channel) did not fail on it, and a probe of the channel that is not kept found
+       only four such cycles and no pick after them. Both cases were taken out again.
+     -
+   * - partition 102
+     - the TX FIFO loads line 19 in every cycle in which its write pointer stands there
+     - none. The write side holds at most 19 lines, as the specification derives under TX FIFO, and a
+       reset moves its pointer to line 0, so the line at the write pointer is never one that the read
+       side still has to send. The same change on every line does show, in a sweep of TX resets that is
+       not kept, in the link cycles after a TX reset in which the read side still sends its old lines.
+     -
+   * - partition 11
+     - the state clock gate of channel 13 is always open
+     - none. In a cycle without an event every register of the group loads its own value, since a
+       channel with no committed cells always has a deficit of 0.
+     -
+   * - partition 16
+     - the builder never keeps its 3 words back near a control word
+     - none found. The specification's depth of 19.25 lines counts the margin as 0.75 line, and the
+       FIFO's 20 lines leave another 0.75 line, which we expect to absorb the same 3 words when the
+       margin is missing. This is not proved.
+     -
+   * - partition 18
+     - the refill arbiter passes over channel 11 while any lower channel asks
+     - none. Channel 11's refills come later in a round, and the specification sets no order of
+       refills. Its positive deficit holds back the next replenishment, so its share is unchanged.
+     -
+   * - partition 90
+     - the scheduler counts a channel as backlogged at all times
+     - none. Replenishments are then also decided with no channel backlogged, which can give a channel
+       that becomes backlogged its quantum one cycle earlier. The specification does not fix that cycle.
+     -
+   * - partition 100
+     - channel 36 sets its tip as known on every window but walker 1's
+     - none. The first event of a channel after reset is its first commit, which sets the tip in both
+       versions, and the tip then stays known until the next reset.
+     -
+
+Reset tests
+===========
+
+The requirements ask for each reset alone in mid-traffic, an access in the first cycle after each reset
+ends, each reset at its minimum length alone and together from a random start state, and resets in
+each cycle of a transfer between clocks. The top-level testbench covers part of this. A reset
+testbench of eqm_top (eqm_reset_tb) covers the rest in five runs of its own: alone, minimum,
+xoff_sweep, tx_sweep and register_sweep. It watches the top's ports only and reuses the testbench's
+model and stimulus packages, so every cell, burst and register value is checked as in the top-level
+runs. Every run starts with the clocks running and no reset asserted, so that the block works from
+its power-up state (unknown in the simulator, zeros or random values in Verilator), and then asserts
+every reset at once for exactly its minimum length. ``make reset-bench`` runs all five with the
+simulator, and ``make reset-bench-selftest`` shows that xoff_sweep fails on a copy of the RTL whose
+XOFF crossing keeps its request toggle through a receive reset.
+
+Where a reset meets a port with no handshake of its own, the testbench judges it as follows. The
+pass-through must carry 0 from the third dn_clk edge of a dn reset, and after the release either 0 or
+dn_in of two edges before, with the first value through by the sixth edge. A calendar sent at the
+first to the tenth rx edge after a receive reset or a core reset must be ignored or taken whole, with
+no calendar taken before one that is ignored, and from the eighth edge on it must be taken. A packet
+committed while a TX reset is held must leave whole once the link runs again.
+
+The two TX reset cases of R3-3 and the core reset's missing end of packet are known limits of the
+specification's Resets section and are not failed. The model takes a burst that continues a packet
+after a TX reset as an error end, takes a packet that has no burst left as lost within the TX FIFO's
+share, and drops whatever a core reset leaves unfinished on the wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Item
+     - Run
+     - Result
+   * - core reset alone in mid-traffic
+     - core_reset, and alone eleven times at random phases
+     - pass
+   * - cfg reset alone in mid-traffic
+     - axi_reset, and alone in four writes
+     - pass
+   * - dn reset alone in mid-traffic
+     - all_resets, which checks dn_out from the ninth edge after the release only, and alone three
+       times with the rule above
+     - pass
+   * - TX reset alone in mid-traffic
+     - link_reset on link 1, and alone on each link
+     - pass
+   * - receive reset alone in mid-traffic
+     - link_reset on links 0 and 2 together and on links 2 and 3 alone, all_resets on link 1, and
+       alone on each link, ten times each
+     - pass
+   * - access in the first cycle after a core reset
+     - core_reset (a start cell in the cycle cell_ready rises) and axi_reset (a register read and
+       write presented right after it). alone presents a write while the ready outputs are low and
+       sends a calendar at each of the first ten rx edges after the release.
+     - pass
+   * - access in the first cycle after a cfg reset
+     - axi_reset (a write presented right after it), alone (a write and a read presented before the
+       ready outputs rise) and register_sweep (after every trial)
+     - pass
+   * - access in the first cycle after a dn reset
+     - alone only. The top-level runs do not check the first values after the release.
+     - pass
+   * - access in the first cycle after a TX reset
+     - alone only: LINK_STATUS bit 0 reads 0 during the reset, and a packet committed in it leaves
+       whole once the link runs (figures below)
+     - pass
+   * - access in the first cycle after a receive reset
+     - alone only: a calendar at each of the first ten rx edges after the release, on each link
+     - pass
+   * - each reset alone at its minimum length
+     - core_reset, axi_reset, link_reset and all_resets at fixed points. minimum applies each of the 11
+       resets alone at random points and phases in traffic, three or four times each.
+     - pass
+   * - all resets together at their minimum lengths
+     - all_resets once from a random point in traffic. The reset testbench does so at the start of
+       every run, and minimum three more times in traffic and in six random sets of resets.
+     - pass
+   * - from a random start state
+     - The reset testbench's runs in the simulator from an unknown start, and in Verilator from zeros,
+       from three random starts and from all ones. The top-level runs start with every reset asserted.
+     - pass
+   * - XOFF calendar handshake
+     - all_resets: receive and core reset at each of 11 rx cycles of one calendar. xoff_sweep: receive
+       reset at each of 12 rx cycles and core reset at each of 24 core cycles, each with one calendar
+       and with a second one waiting, and a new calendar that must govern afterwards.
+     - pass
+   * - TX FIFO pointers
+     - tx_sweep: TX and core reset at each of 40 core cycles after a one-cell packet's end cell.
+       The packet went out whole in some trials and was lost in others (figures below), and the
+       queue's next packet always went out whole.
+     - pass
+   * - TX FIFO reset level
+     - tx_sweep only: a TX reset from 0 to 31 core cycles after a core reset, and a core reset as long
+       after a TX reset, on each link
+     - pass
+   * - cfg_clk to core_clk register path
+     - all_resets: cfg reset at each of 18 cfg cycles and core reset at every second core cycle of a
+       write. register_sweep: a write and a read, the cfg reset at each cfg cycle from 2 before the
+       request to 19 after it and the core reset at each core cycle from 4 before to 39 after.
+     - pass
+
+The figures below come from the runs with seed 1 on the frozen RTL, in the simulator through
+``make reset-bench`` and in Verilator built as the sign-off builds a bench. The two differ by the one
+edge of synchronizer release that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - Run
+     - Simulator
+     - Verilator
+   * - first dn_in through the pass-through, dn_clk edges after the release
+     - alone
+     - 6
+     - 5
+   * - first calendar taken after a receive reset, rx edges after the release
+     - alone
+     - 6
+     - 6
+   * - first calendar taken after a core reset, rx edges after the release
+     - alone
+     - 6
+     - 5
+   * - packet held through a TX reset, first word on the wire after the release
+     - alone
+     - 42 to 64 ns
+     - 41 to 89 ns
+   * - one-cell packets sent whole and lost in the 80 FIFO transfer trials
+     - tx_sweep
+     - 40 and 40
+     - 43 and 37
+   * - writes applied, and not, under the cfg and the core reset
+     - register_sweep
+     - 20 and 2, 2 and 42
+     - 20 and 2, 2 and 42
+   * - run time of the five runs
+     - all
+     - 15.5 s in all
+     - 3.9 to 8.6 s a run
+
+The Verilator runs were also made from three random starts and from all ones, and all five passed in
+each. Those runs are not part of ``make reset-bench``. What the reset testbench does not do is stop a
+link clock through a reset, which the top-level runs core_reset and link_reset cover, or run on a
+netlist.
