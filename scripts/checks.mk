@@ -175,3 +175,23 @@ checks-selftest:
 	    fi; \
 	done; \
 	exit $$status
+
+# Figures of the routed top for the design review: each link bank's return and each data bank's
+# read at SS and FF, the pass-through's setup and hold, and the spine's M7 tracks at ten heights.
+# It reads the layout and parasitics of the top's last whole sign-off run.
+REVIEW_TOP_RUN ?= $(BUILD)/signoff/eqm_top
+.PHONY: review-top
+review-top: THREADS = $(CHECK_THREADS)
+review-top:
+	mkdir -p $(CHECKS)
+	for corner in SS FF; do \
+	    REVIEW_CORNER=$$corner REVIEW_ODB=$(REVIEW_TOP_RUN)/layout/final.odb \
+	    REVIEW_SPEF=$(REVIEW_TOP_RUN)/parasitics/$$corner.spef PORT_VIEWS=$(PORT_BUILD)/views \
+	        openroad -exit -no_init -no_splash -threads $(THREADS) scripts/review_top.tcl > $(CHECKS)/review_$$corner.log 2>&1; \
+	    test $$(grep -c '^REVIEW ' $(CHECKS)/review_$$corner.log) -eq 20 \
+	        && ! grep -q '^REVIEW .* none$$' $(CHECKS)/review_$$corner.log \
+	        || { tail -n 20 $(CHECKS)/review_$$corner.log; exit 1; }; \
+	    grep '^REVIEW ' $(CHECKS)/review_$$corner.log | sed "s/^REVIEW/$$corner/"; \
+	done
+	python3 scripts/spine_tracks.py $(REVIEW_TOP_RUN)/layout/final.def \
+	    $$(grep '^SPINE ' $(CHECKS)/review_SS.log | cut -d' ' -f2-4)
