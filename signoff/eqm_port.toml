@@ -238,13 +238,6 @@ to = ["u_rx_reset_rx.u_first", "u_rx_reset_rx.u_second", "u_rx_reset_core.u_firs
 modes = ["func"]
 reason = "The raw ilk_rx reset reaches only the asynchronous first two stages of its synchronizers in ilk_rx_clk and core_clk, as for the transmit side."
 
-# In test mode the raw link resets also drive the synchronizer outputs through u_test_reset
-[[crossing]]
-scheme = "other"
-from = ["ilk_tx_rst_n", "ilk_rx_rst_n"]
-modes = ["shift"]
-reason = "With test_mode at 1 the tester drives the link resets straight onto the synchronized resets, so that scan capture controls them. The raw reset is then a tester input timed with the scan clocks and not a crossing."
-
 # Core reset into the link domains
 [[crossing]]
 scheme = "synchroniser"
