@@ -75,28 +75,42 @@ puts [format "eqm_top post-CTS: %d registers on core_clk, mean arrival %.1f ps" 
 # nearest of those that arrive 40 ps before the mean, twice over, so that the second pass sees the
 # loads of the first. The second set serves the memories far from the registers, which the first
 # had clocked up to 121 ps late.
-# A wire from the first buffer that is longer than repeater_reach gets a repeater of the same cell at
-# its middle. Over 267 um from a BUFx16f, the slow edge at the second buffer reached 334 ps at SS in
-# the sign-off (limit 320 ps), and the memory's read data reached a partition late.
-set repeater_reach 200.0
+# The wire from the first buffer is cut into equal pieces no longer than repeater_reach, with a
+# repeater of the same cell between pieces. Over 267 um from a BUFx16f, the slow edge at the second
+# buffer reached 334 ps at SS in the sign-off (limit 320 ps). Wire delay does not scale with the
+# cells' from SS to FF, so with one repeater in wires over 200 um the memories at the end of the
+# longest wires came up to 57 ps after the registers' mean at FF and 12 ps after it at SS
+# (u_data_bank6, run top-14), and the top's own skew reached 92.3 ps at FF against 78.5 ps at SS.
+set repeater_reach 100.0
 
-# Connects head to tail directly, or through a repeater at the middle of a long wire
-proc chain_memory_clock {head repeater tail wire middle reach} {
+# Connects head to tail through a repeater between each two pieces of the wire, after taking away
+# the repeaters of the last try
+proc chain_memory_clock {block head tail wire name reach} {
+    set piece 1
+    while {[set old [$block findInst clkbuf_memory_middle${piece}_$name]] ne "NULL"} {
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy [$block findNet clknet_memory_middle${piece}_$name]
+        incr piece
+    }
     lassign [$head getLocation] head_x head_y
     lassign [$tail getLocation] tail_x tail_y
     set length [expr {(abs($head_x - $tail_x) + abs($head_y - $tail_y)) / 1000.0}]
+    set pieces [expr {max(1, int(ceil($length / $reach)))}]
     [$tail findITerm A] disconnect
-    [$repeater findITerm A] disconnect
-    [$repeater findITerm Y] disconnect
-    if {$length > $reach} {
-        [$repeater findITerm A] connect $wire
-        [$repeater findITerm Y] connect $middle
-        [$tail findITerm A] connect $middle
-        $repeater setLocation [expr {($head_x + $tail_x) / 2}] [expr {($head_y + $tail_y) / 2}]
-        return 1
+    set feed $wire
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+        set repeater [odb::dbInst_create $block [$head getMaster] clkbuf_memory_middle${piece}_$name]
+        set net [odb::dbNet_create $block clknet_memory_middle${piece}_$name]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $net
+        $repeater setLocation [expr {$head_x + ($tail_x - $head_x) * $piece / $pieces}] \
+            [expr {$head_y + ($tail_y - $head_y) * $piece / $pieces}]
+        $repeater setPlacementStatus PLACED
+        set feed $net
     }
-    [$tail findITerm A] connect $wire
-    return 0
+    [$tail findITerm A] connect $feed
+    return [expr {$pieces - 1}]
 }
 set memories [dict create]
 foreach iterm $::eqm_memory_clocks {
@@ -129,12 +143,10 @@ foreach pass {1 2} {
         if {$head eq "NULL"} {
             set master [[lindex $candidates 0 2] getMaster]
             set head [odb::dbInst_create $block $master clkbuf_memory_head_$name]
-            set repeater [odb::dbInst_create $block $master clkbuf_memory_middle_$name]
             set tail [odb::dbInst_create $block $master clkbuf_memory_$name]
             set wire [odb::dbNet_create $block clknet_memory_wire_$name]
-            set middle [odb::dbNet_create $block clknet_memory_middle_$name]
             set net [odb::dbNet_create $block clknet_memory_$name]
-            foreach clock_net [list $wire $middle $net] {
+            foreach clock_net [list $wire $net] {
                 $clock_net setSigType CLOCK
             }
             [$head findITerm Y] connect $wire
@@ -143,14 +155,12 @@ foreach pass {1 2} {
                 $iterm connect $net
             }
             $tail setLocation $pin_x $pin_y
-            foreach buffer [list $head $repeater $tail] {
+            foreach buffer [list $head $tail] {
                 $buffer setPlacementStatus PLACED
             }
         }
-        set repeater [$block findInst clkbuf_memory_middle_$name]
         set tail [$block findInst clkbuf_memory_$name]
         set wire [$block findNet clknet_memory_wire_$name]
-        set middle [$block findNet clknet_memory_middle_$name]
 
         set best ""
         foreach candidate $candidates {
@@ -158,7 +168,7 @@ foreach pass {1 2} {
             $head setLocation {*}[$driver getLocation]
             [$head findITerm A] disconnect
             [$head findITerm A] connect $feed
-            chain_memory_clock $head $repeater $tail $wire $middle $repeater_reach
+            chain_memory_clock $block $head $tail $wire $name $repeater_reach
             estimate_parasitics -placement
             set error [expr {abs([rising_arrival [lindex $pins 0]] - $target)}]
             if {$best eq "" || $error < $best_error} {
@@ -170,20 +180,18 @@ foreach pass {1 2} {
         $head setLocation {*}[$driver getLocation]
         [$head findITerm A] disconnect
         [$head findITerm A] connect $feed
-        chain_memory_clock $head $repeater $tail $wire $middle $repeater_reach
+        chain_memory_clock $block $head $tail $wire $name $repeater_reach
     }
 }
 
-# Repeaters of short wires go
+# Repeaters as chosen
 dict for {memory pins} $memories {
     set name [string map {. _} [$memory getName]]
-    set repeater [$block findInst clkbuf_memory_middle_$name]
-    if {[[$repeater findITerm A] getNet] eq "NULL"} {
-        odb::dbInst_destroy $repeater
-        odb::dbNet_destroy [$block findNet clknet_memory_middle_$name]
-    } else {
-        puts "eqm_top post-CTS: [$memory getName] clock wire has a repeater"
+    set repeaters 0
+    while {[$block findInst clkbuf_memory_middle[expr {$repeaters + 1}]_$name] ne "NULL"} {
+        incr repeaters
     }
+    puts "eqm_top post-CTS: [$memory getName] clock wire has $repeaters repeaters"
 }
 global_connect
 detailed_placement
