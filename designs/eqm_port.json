@@ -50,7 +50,9 @@
       "tb/eqm_stim_pkg.sv",
       "tb/eqm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/eqm_harness.svh"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
