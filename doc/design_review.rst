@@ -266,11 +266,11 @@ is still to be run.
        lk_r* budget as rd_rdata is split (top 889 ps, partition 192 ps) and places each partition's
        link return select beside its own pins. A register stage is no fix, because a walk at one cell
        per three cycles falls below the 0.415 cells per cycle of a link at full rate.
-     - Open. Run top-6 met the link request paths by 12.4 ps and its worst link return, into
-       u_port0's lk_rend, by 48.0 ps, but on a stand-in view of the 16-line partition, the 555 um die
-       and ideal clocks, and without a report by bank. Run top-7, on the partition's own views and the
-       568 um die, met the worst link return (link bank 7 into u_port3) by 96.0 ps and the link
-       request by 52.5 ps at placement with ideal clocks. Routed timing by bank is still to be run.
+     - Closed by run top-15. Its routed layout, timed on the sign-off's parasitics by ``make
+       review-top``, meets every link bank's return into the partitions at SS, the worst by 185.5 ps
+       (link bank 6) and the best by 270.0 ps (link bank 3), all into u_port0's lk_rerror or
+       lk_rnext. The data banks' reads meet by 44.8 ps (bank 7) to 208.5 ps (bank 2). The whole
+       sign-off of the top at commit e4711bf passes, with setup +44.8 ps at SS.
    * - R3-2
      - A core reset while a link clock is stopped resets the FIFO's write side only. Take a read side
        at lap 1, line 7. When the clock starts again it has not been reset, and it compares the
@@ -307,10 +307,11 @@ is still to be run.
      - moderate
      - None yet, and the spine stays 30 um. The review proposed 40 um with LVT or SLVT repeaters on the
        clock trunk and the output leg.
-     - Open until the top is routed. Run top-6, behind the stock tree with global route parasitics,
-       met stage 2 to dn_out by 50.3 ps at SS and held it by 60.1 ps at FF, on the stand-in view and the
-       555 um die. The routed top on the current die is still to show the margin and the spine's use
-       of M7.
+     - Closed by run top-15 (``make review-top`` on the sign-off's layout and parasitics). Stage 2 to
+       dn_out meets setup at SS by 128.4 ps and hold at FF by 43.2 ps, and dn_in to stage 1 by
+       127.7 ps and 85.3 ps. dn_clk has 309.6 ps of insertion and 9.5 ps of skew at SS (make
+       checks). The spine carries 72.3 mm of M7 wire on 2,647 nets, and at its busiest height
+       (312 um from the south edge) 232 of its 468 M7 tracks are in use, so the 30 um spine is kept.
    * - R3-5
      - With RESERVE at 320 and 319 cells free, the second cell of a two-cell packet arrives with
        cell_eop. The cut stores it as the end cell with the error flag, so a complete, good packet goes

@@ -39,9 +39,9 @@ Clocks
 
 Inside the block, core_clk reaches every partition flop and SRAM clock pin within 600 ps of the core_clk
 pin, with at most 100 ps of skew across levels and 80 ps within one. The other clocks arrive within
-350 ps with 80 ps of skew. On the layouts of the whole sign-off runs, ``make checks`` read 544.8 ps of
-core_clk insertion at SS with 66.5 ps of skew across levels, and at most 240.1 ps (cfg_clk at SS)
-and 21.4 ps of skew for the other clocks.
+350 ps with 80 ps of skew. On the layouts of the whole sign-off runs (port-11 and top-15, commit e4711bf), ``make
+checks`` read 525.0 ps of core_clk insertion at SS with 97.4 ps of skew across levels at FF, and at
+most 309.6 ps (dn_clk at SS) and 12.2 ps of skew for the other clocks.
 
 The exact insertion at each clock pin is in the timing views, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of that pin at each corner. The views are written with no source
@@ -248,8 +248,8 @@ again at the top.
      - whole sign-off, partition
    * - eqm_top
      - 2% (14 mV)
-     - 3.06% (21.4 mV at u_length_ram), open
-     - whole sign-off, top-12
+     - 1.24% (8.7 mV)
+     - whole sign-off, top-15
 
 Each macro instance is charged 4 mW (fakeram7_256x256), 1 mW (fakeram7_256x32) or 1.5 mW
 (fakeregfile_128x64) on top of its own Liberty power, which makes 43 mW for the 18 macros. The
@@ -329,8 +329,9 @@ to their synchronizers and the views carry plain checks instead.
 On the partition builds of 10:54, 11:32 and 11:56 on 24 December, each view passed with 6,448 table
 points. The largest differences were 0.76 ps on a clock-to-output arc, 0.06 ps on hold and 3.51 ps on
 setup (the rd_rdata inputs at 80 ps of slew, at every corner). The tolerance of 5 ps clears that with
-1.5 ps to spare, and it is below the top's hold margin at sign-off (+5.3 ps at FF, run top-12), so
-any view error that passes is smaller than that margin. ``make check-views-selftest`` judges three
+1.5 ps to spare, and it is below the top's hold margin at sign-off (+7.4 ps at FF, run top-15), so
+any view error that passes is smaller than that margin. On the build of the whole sign-off run at
+e4711bf every view passed again with 6,448 points. ``make check-views-selftest`` judges three
 bad views at SS, and each must fail on its own arcs:
 
 .. list-table::
@@ -368,5 +369,6 @@ CRC24 error on it. No error end of packet can follow, because the core no longer
 so the receiver sees the channel's next burst start after one without an end, and must treat that as
 an error.
 
-Timing figures on memory paths rest on the kit's typical-only memory views and are estimates. At the
-top, the static IR drop (3.06%) and the link ports' budgets in the shift mode are open at sign-off.
+Timing figures on memory paths rest on the kit's typical-only memory views and are estimates. The
+skew across levels (97.4 ps at FF against 100 ps) leaves the chip little room to move the
+partitions' clock pins against the top's own sinks.

@@ -31,6 +31,8 @@ port-9   58,797 cells (bbf3831), ECO wires from SPEF,  routed (final-port),     
          core input registers padded per corner        sign-off slack passed                                                     tracks
 port-10  as port-9, shift D-pin hold cut, resets held  routed (final-port),          +7.2      0          +0.1 (func)            not read  0 (router)  10,969 (65%)
          in shift, SLVT pads (constraints d064d69)     sign-off slack passed
+port-11  as port-10, shift input cut without the       routed (final-port), whole    +7.2      0          +0.1 (func)            not read  0 (router)  10,969 (66%)
+         clock ports (26ad9f1), 8 threads              sign-off PASS at e4711bf
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -75,6 +77,10 @@ top-12  as top-11, 6 um east strip for the link       GDS; sign-off figures     
         port buffers, commit 8b6679d, 6 threads
 top-13  port-10's views, memory grids (aa15c6c),      GDS; sign-off slack only      -24.3     -41.6      +9.4       not read    0           not read
         constraints d064d69, 8 threads
+top-14  port-11's views, 25 ps setup margin in the    GDS; sign-off slack only      +2.6      0          +9.3       not read    0           6,404
+        routed ECO (a2a7fb4), 8 threads
+top-15  as top-14, memory clock wires in pieces of    GDS; whole sign-off PASS at   +44.8     0          +7.4       not read    0           6,410
+        100 um (e4711bf), 8 threads                   e4711bf
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -82,7 +88,7 @@ and link ports of the first top placements" covers runs top-1 to top-3, and "Top
 global route with the 40-channel partition" covers runs top-4 to top-6 with the review's
 allocation, read-bus and pass-through figures. "Top placement on the partition's own views"
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
-round 1" covers port-10 and top-13.
+round 1" covers port-10 and top-13, and "Closure round 2" covers port-11, top-14 and top-15.
 
 Runs of the testbench
 =====================
