@@ -94,6 +94,30 @@ scan shift, four-state reset           16 and 72 chains shift; control outputs k
 reset bench                            5 runs pass
 =====================================  =========================================================
 
+The verdict lines of the two runs, from the log of ``make signoff``:
+
+::
+
+    signoff 1.6d: eqm_port (block, asap7); logs in build/signoff/eqm_port
+    PASS  slack        33 of 33 items passed, 246 s
+    PASS  gatesim      24 of 24 items passed, 779 s
+    PASS  drc          3 of 3 items passed, 787 s
+    PASS  ir           2 of 2 items passed, 911 s
+    PASS  clocks       22 of 22 items passed, 918 s
+    PASS  sdc          22 of 22 items passed, 919 s
+    PASS  mutants      2 of 2 items passed, 1001 s
+    SIGNOFF PASS eqm_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff 1.6d: eqm_top (block, asap7); logs in build/signoff/eqm_top
+    PASS  slack        39 of 39 items passed, 797 s
+    PASS  gatesim      24 of 24 items passed, 944 s
+    PASS  ir           2 of 2 items passed, 1032 s
+    PASS  clocks       22 of 22 items passed, 1757 s
+    PASS  sdc          30 of 30 items passed, 1762 s
+    PASS  mutants      2 of 2 items passed, 2301 s
+    PASS  drc          3 of 3 items passed, 2672 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS eqm_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
 The sign-off's figures are in runs/signoff.csv (``--record``). ``make handoff`` on the same build
 wrote 26 files with their manifest. The skew across levels (97.4 ps at FF, limit 100) and the
 partition's hold at FF (+0.1 ps) are the smallest margins left.
