@@ -37,7 +37,7 @@ help:
 	@echo "lint sim synth-port synth-top equiv-port gp-port place-port timing-port check-port check-selftest"
 	@echo "route-port final-port views-port early-port early-top picture-port ci model doc"
 	@echo "checks checks-selftest check-views check-views-selftest handoff handoff-selftest signoff"
-	@echo "reset-bench reset-bench-selftest"
+	@echo "reset-bench reset-bench-selftest bench-selftest"
 
 # Lint, with the memories' models and the kit's cells as the testbench compiles them
 LINT := verilator --lint-only --timing --timescale 1ns/1ps -Wno-SPECIFYIGN
@@ -261,6 +261,7 @@ include scripts/checks.mk
 include tb/gate/gate.mk
 include scripts/handoff.mk
 include scripts/reset_bench.mk
+include scripts/bench_selftest.mk
 .PHONY: early-port early-top
 early-port: $(PORT_PLACE_DEF)
 	$(SIGNOFF) run signoff/eqm_port.toml --early $(PORT_PLACE_DEF)
@@ -292,6 +293,7 @@ ci:
 	$(MAKE) --no-print-directory lint
 	$(MAKE) --no-print-directory reset-bench
 	$(MAKE) --no-print-directory reset-bench-selftest
+	$(MAKE) --no-print-directory bench-selftest
 	$(SIGNOFF) run signoff/eqm_port.toml --only lock,design,bench,mutants -j 14
 	$(SIGNOFF) run signoff/eqm_top.toml --only lock,design,bench,mutants -j 14
 	$(MAKE) --no-print-directory THREADS=8 synth-port

@@ -400,8 +400,12 @@ A case that holds a bank only by traffic volume says so.
      - Run
    * - queue_protocol_early_end_read
      - 48 one-cell packets stored on link 0 channel 5 in XOFF, then 48 more back to back after its
-       release, while links 1 to 3 walk and read 16 channels each
-     - protocol
+       release, while links 1 to 3 walk and read 16 channels each. The RTL assertion
+       a_link_read_not_free in eqm_top fails any link read of a cell that is free in the pool, or
+       whose free is granted or registered; a copy of the RTL whose walker asks for the entry of the
+       cell that it read last (the self-test case bench_link_read_after_free) fails it in protocol.
+       It does not see a cell that was freed and allocated again before the read.
+     - every run; protocol
    * - queue_protocol_early_free_only
      - A one-cell packet of link 0 channel 8 takes row 0 of bank 0 while bank 0 is the only bank with
        free cells. Its read as the retained tail waits behind cut cells written into bank 0 in every
@@ -417,8 +421,12 @@ A case that holds a bank only by traffic volume says so.
      - protocol
    * - queue_protocol_early_commit
      - two-cell packets into empty channels of an idle block, one at a time and then eight in
-       consecutive cycles
-     - protocol
+       consecutive cycles. The RTL assertion a_read_after_link_write in the link arbiter fails a link
+       read that names the cell of the link write in the same cycle. A copy of the RTL that holds
+       each link write four cycles longer (the self-test case bench_link_write_late) passes the
+       scoreboard of every protocol case and fails the assertion; with three cycles it passes both,
+       so in that run the earliest link read of a cell came four cycles after its link write.
+     - every run; protocol
    * - queue_protocol_no_init, ingress_pipeline_no_init
      - a core reset with every queue's tail valid and a packet open, then a one-cell and a two-cell
        packet to each queue from the first cycle of cell_ready

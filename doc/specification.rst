@@ -955,8 +955,13 @@ Each rule broken gives a counterexample, and each has become a directed testbenc
 in the protocol run. The ports show no link read, free or bank, so every case is judged by what they
 do show. The scoreboard checks every cell's data and chain, the end of every run checks the pool count
 and the counters, and the free pool's assertions fail on a free of a free cell and an allocation of a
-cell that is not free. The assertions on link reads that the cases call for would need the partition's
-internal signals, which the testbench does not reach, so they are not written.
+cell that is not free. The testbench does not reach inside the design, so the two assertions on link
+reads that the cases call for stand in the top's RTL, where every simulation of the RTL evaluates
+them: a_link_read_not_free in eqm_top fails when a link read names a cell that is free in the pool's
+map, or whose free is in the pool's register or granted in the same cycle, and
+a_read_after_link_write in the link arbiter fails when a link read names the cell of the link write
+that the ingress presents in the same cycle. The first does not see a read of a cell that was freed
+and then allocated again. Each is seen to fail on a faulty copy of the RTL (make bench-selftest).
 
 .. list-table::
    :header-rows: 1
@@ -969,7 +974,8 @@ internal signals, which the testbench does not reach, so they are not written.
      - back-to-back one-cell packets on one channel with link reads losing arbitration, asserting that
        no link read names a cell freed since it was committed
      - protocol: 48 one-cell packets stored on link 0 channel 5 in XOFF, then 48 more back to back
-       after its release, while links 1 to 3 walk and read 16 channels each
+       after its release, while links 1 to 3 walk and read 16 channels each; a_link_read_not_free in
+       every run
    * - a free-only request overtaking the data read of its own cell, from a bank held busy
      - a one-cell packet then a two-cell packet on one channel, with the first cell's bank held by other
        partitions' reads, checked by the scoreboard and the pool count
@@ -984,7 +990,8 @@ internal signals, which the testbench does not reach, so they are not written.
        no link read names a cell whose link write is still in its register
      - protocol: two-cell packets into empty channels of an idle block, one at a time on three
        channels of each link, and then eight in consecutive cycles. An entry read before its write
-       shows in the second cell's data.
+       shows in the second cell's data, and a read that meets the write fails
+       a_read_after_link_write in every run.
    * - no memory initialization after core reset
      - core reset with every queue's tail valid, then one cell to each queue from the first cycle of
        cell_ready, and gate-level runs from random memory contents

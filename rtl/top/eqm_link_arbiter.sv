@@ -101,6 +101,12 @@ module eqm_link_arbiter
     assign lk_rerror[link] = entry[17];
 
     assert property (@(posedge clk) disable iff (rst !== 1'b0) returning |-> (entry[31:18] == '0));
+
+    // A partition asks for a cell's link entry only after the commit of the packet that holds the
+    // cell's successor, and the ingress sends that commit one cycle after the link write. A read that
+    // names the cell of the link write now in the ingress register would take the old entry.
+    a_read_after_link_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(lk_valid[link] && link_write && (lk_addr[link] == link_cell)));
   end
 
 endmodule

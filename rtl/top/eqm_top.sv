@@ -649,6 +649,19 @@ module eqm_top
     .link_rdata(link_rdata)
   );
 
+  // A link read names a cell that its partition holds: committed and not yet freed. A cell whose
+  // free was granted is free in the pool's map two cycles later and in its free register before
+  // that; a free granted in the cycle of the read counts too.
+  for (genvar link = 0; link < LINKS; link++) begin : g_link_read_check
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      a_link_read_not_free: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+          (lk_valid[link] && (lk_addr[link][10:8] == 3'(bank)))
+          |-> !(u_free_pool.g_bank[bank].free_map[lk_addr[link][7:0]]
+                || (u_free_pool.freed_valid[bank] && (u_free_pool.freed_row[bank] == lk_addr[link][7:0]))
+                || (free_valid[bank] && (free_row[bank] == lk_addr[link][7:0]))));
+    end
+  end
+
   // Data and link banks, named one by one for the floorplan
   eqm_data_bank u_data_bank0 (.clk(core_clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]), .wdata(write_data), .rdata(bank_rdata[0]));
   eqm_data_bank u_data_bank1 (.clk(core_clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(write_data), .rdata(bank_rdata[1]));
