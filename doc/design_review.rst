@@ -14,13 +14,15 @@ layer RC, without coupling, detours or via stacks. Its wire figures are therefor
 layout run was made for it.
 
 In the rows R3-1 to R3-11 the last column says "specified" where the specification now settles the
-case, and "open" where a fix or a run is still to come.
+case, "fixed in the RTL" or "closed" where a change or a run settles it, and "open" where the fix has
+not been made.
 
 Runs named in the last column are runs of the top-level testbench, selected by name (workload,
 short_bursts, drr, xoff, one_cell, pool, core_reset, axi_reset, link_reset, all_resets, registers,
-protocol). All twelve pass in the sign-off bench at both levels on the frozen RTL, and the figures
-given with them come from the sign-off bench. An entry names only what its run checks, and says what
-is still to be run.
+protocol). All twelve pass in the sign-off's bench check at both levels in the whole sign-off of
+commit e4711bf, and the figures given with them come from that check unless the entry says
+otherwise. Layout figures name their run, and port-11 and top-15 are the layouts of that sign-off.
+An entry names only what its run checks, and says what was not run or not read.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +41,11 @@ is still to be run.
      - Bursts of one or two cells are charged at the pick and longer ones when their walk ends, with
        the channel blocked until then. A cell's data is read only after its own link entry. A short
        final burst is padded with idle control words.
-     - drr: 96-byte and 256-byte packets on two channels at equal quanta of 320, with the byte
-       difference held within the bound that the DRR rule allows (drr_share_pct 50.28), then four 260-byte packets
-       and other short final bursts, each checked for its padding
+     - drr: 96-byte, 256-byte and 64-byte packets on three channels of link 1 at equal quanta of
+       320, with the byte difference of every pair held within the bound that the DRR rule allows.
+       The channels send 13,344, 13,312 and 13,376 bytes against a bound of 3,840 (drr_share_pct
+       33.33). Four 260-byte packets and other short final bursts follow, each checked for its
+       padding.
    * - DR-2
      - One channel alone on a link starts each burst's walk from the head that the previous walk
        returns. That takes about 20 cycles a burst with write conflicts, against 19.3 available, so
@@ -69,8 +73,11 @@ is still to be run.
        and a newer one waits in a pending register.
      - xoff: a new calendar in every receive cycle on two links, no burst started on a channel in
        XOFF, and the last calendar winning once the changes stop. The crossing's own assertion holds
-       the sent calendar frozen until its acknowledge. The crossing is not yet listed as qualified in
-       the sign-off configuration.
+       the sent calendar frozen until its acknowledge. The partition's sign-off configuration lists
+       the sent calendar as a qualified crossing, and its request, acknowledge and hold as
+       synchronizers. The crossings check passes on them in the whole sign-off of e4711bf (64
+       crossings from u_xoff_sync.sent). That check judges the structure only and leaves the
+       calendar's stability to the bench.
    * - DR-5
      - Bank 0 read for partition 0 and bank 1 read for partition 1 in one cycle pass through one
        shared 2:1 row select, so one of them gets the wrong data.
@@ -95,10 +102,13 @@ is still to be run.
      - After core reset all 128 words are initialized with cell_ready low, and cells of packets open
        across the reset are dropped until the queue's next start cell.
      - core_reset: packets open across the reset, their later cells counted in DROP_RESET, and a start
-       cell taken in the cycle cell_ready rises (134 core cycles after the release). A later reset
+       cell taken in the cycle cell_ready rises (135 core cycles after the release). A later reset
        meets every queue with a valid tail and an open packet, and each queue then takes a one-cell
-       and a two-cell packet from the first cycle of cell_ready. The gate-level runs from random
-       memory contents are still to be made.
+       and a two-cell packet from the first cycle of cell_ready. The sign-off's gatesim check of
+       e4711bf runs core_reset, with the other eleven runs, on the synthesized and final netlists of
+       both levels from three random starts and from all ones, and passes at both. In a random start
+       Verilator sets every variable at random, the contents of the tail and length memories
+       included.
    * - DR-8
      - A cfg reset alone turns a stale toggle into a write of reset values. A core reset alone lets the
        AXI slave accept a write that is never applied.
@@ -127,8 +137,12 @@ is still to be run.
        from the raw reset through its own synchronizer. The specification gives each reset's minimum
        length.
      - link_reset: link 3's TX clock stopped while its reset is held, and its receive clock stopped
-       with a calendar crossing in flight before its receive reset. The scan flush is still to be
-       run.
+       with a calendar crossing in flight before its receive reset. The scan flush of the whole
+       sign-off of e4711bf (``make scan-sim-port`` and ``make scan-sim-top``) shifts a walking one
+       and random bits through the 16 chains of port-11's netlist in 976 cycles and the 72 chains of
+       top-15's in 1,045 cycles, with every reset released. ``make check-floorplan`` in the same run
+       finds the partition's 8 and the top's 6 DFFASRHQNx1 flops outside every chain, and no chain
+       ending on a synchronizer's first stage.
    * - DR-11
      - A partition has at least 8,384 flops (4,224 in the TX FIFO, 3,904 of channel state). As SDFHx1
        they take 3,056 um2, 82% of what 80 x 80 um holds at 58%.
@@ -139,8 +153,9 @@ is still to be run.
      - The first synthesis (RTL at d9645c6, 64 channels) gives the partition 73,835 cells, about
        143.8 x 143.9 um at 58%, so four no longer fit the 410 um die height. At 40 channels (RTL at
        fa5b3df) it has 55,168 cells, still about twice the estimate. With 20 FIFO lines (RTL at 249d035)
-       the outline is 131.9 x 131.8 um, and the die derived from it 317.952 x 568.080 um. Both are set
-       again after placement of the partition.
+       the outline is 131.9 x 131.8 um, and the die derived from it 317.952 x 568.080 um. In the whole
+       sign-off of e4711bf the partition has 58,797 synthesized cells and an outline of 131.922 x
+       131.760 um, and the die derived from it is 324.000 x 568.080 um (``make check-floorplan``).
    * - DR-12
      - The path from u_port0 through the west strip to link bank 7 is about 620 um, so an allocation
        that must see the same cycle's reads misses by 120 to 350 ps.
@@ -148,28 +163,36 @@ is still to be run.
      - Data reads are registered at the top a cycle before the bank access, the allocation sits beside
        the bank arbiters, and the tail's link entry is written from a register a cycle after the data,
        before the commit. First data moves to cycle 7.
-     - top-6 (stand-in partition view, 555 um die, placement parasitics, ideal clocks): every
-       allocation and enqueue path meets after the placement repair, by 12.4 ps or more. Still to be
-       run with the partition's own view and the clock tree.
+     - top-15, routed, with port-11's views and the clock tree: the sign-off's slack check of
+       e4711bf meets setup at SS by 44.8 ps over every path of the top, the worst being a read of
+       data bank 7 into u_port1, and the flat timing of both levels (``make check-flat``) by 33.3 ps.
+       The allocation and enqueue paths were not read out on their own. On placement with a stand-in
+       view (top-6) they met by 12.4 ps or more.
    * - DR-13
      - Macros block M4 over their whole area, and a row carrying 1,024 read bits east on M6 needs 150%
        of its about 820 usable tracks.
      - serious
      - Each partition's read tree is finished west of the east data column on M5 and M7, and then one
        256-bit bus per row runs east on M6.
-     - top-6 global route: no gcell over capacity in the read bus corridors east of the east data
-       column. Most of its 4,285 tracks of overflow lie along the data banks' pin edges. Detailed
-       routing is still to be run.
+     - top-15, routed: the sign-off's routing check of e4711bf finds 0 of 58,699 signal nets open,
+       no short, no rule violation and no net above M7, and its DRC deck finds no violation in the
+       377 of 1,881 windows that it ran on. The data banks' reads into the partitions meet setup at
+       SS by 44.8 ps (bank 7) to 208.5 ps (bank 2) (``make review-top``). The read buses' use of M6
+       tracks was not measured. On top-6's global route no gcell in the read bus corridors was over
+       capacity.
    * - DR-14
      - At SS a SDFHx1 takes 118 to 125 ps from clock to output and 36 ps of setup, which leaves 866 ps
        of logic in a cycle, not the 950 ps that the budget assumed.
      - moderate
      - The budget uses 866 ps. The pick and the link walk may use LVT and SLVT cells within the 35%
        share.
-     - The first placements (SS, scan flops in, ideal clocks, no repair) show no miss on the pick. At
-       64 channels (RTL at d9645c6) only lk_valid and lk_addr miss (WNS -41.3 ps). At 40 channels with
-       20 lines (RTL at 249d035) those meet and four committed-count bits of one channel miss by up to
-       15.9 ps. Still to be run with the clock tree and repair.
+     - port-11, routed with its clock tree and repair: the sign-off's slack check of e4711bf meets
+       setup at SS by 7.2 ps, the worst on the rd_rdata input into u_read_issue, and lk_addr by
+       44.6 ps. In the flat timing of both levels (``make check-flat``) the worst setup path at SS
+       runs from u_port1's link request logic to a channel's state clock gate, at +33.3 ps. SLVT
+       cells are 7.25% of the partition's cells. The pick's paths were not read out on their own.
+       The first placements (ideal clocks, no repair) had missed only on lk_valid and lk_addr at 64
+       channels (WNS -41.3 ps) and on four committed-count bits at 40 channels (up to 15.9 ps).
    * - DR-15
      - The latency count stopped before the crossing. A one-cell burst reaches the PCS 13 to 15 core
        cycles after the pick, and a 256-byte burst 26 to 28.
@@ -185,15 +208,21 @@ is still to be run.
      - moderate
      - The stages sit at about 40% and 60% of the die height, the second stage uses LVT flops, and the
        clock trunk and the output leg run on M7.
-     - top-6 behind the stock tree, global route parasitics: stage 2 to dn_out +50.3 ps at SS, and the
-       inputs meet hold at FF by 101.9 ps with no delay cell. Still to be run routed (see R3-4).
+     - top-15, routed (``make review-top`` on the sign-off's layout and parasitics of e4711bf): the
+       inputs meet hold at FF by 85.3 ps from dn_in to stage 1, and the output leg's figures are
+       given under R3-4. Whether delay cells sit on the inputs was not read. On top-6's global route
+       stage 2 to dn_out had +50.3 ps at SS.
    * - DR-17
      - The kit's Liberty already charges 2.4 mW a clock pin at 900 MHz, more than the stated 1 and 1.5
        mW of the small macros.
      - minor
      - No change. The sign-off configuration adds the stated powers to each instance's Liberty power,
        which overstates the drop.
-     - the IR report, which names both parts, still to be run
+     - top-15: the sign-off's ir check of e4711bf passes with a drop of 1.24% on VDD (8.67 mV) and
+       1.18% on VSS, against 2%. Its report gives only the total power (0.164 W). The power check of
+       the same run counts 133.2 mW for the macros, which is the memories' Liberty power (53.3 mW
+       over the 18 instances of its instance table) plus the stated 43.0 mW plus the partitions'
+       4 x 9.229 mW, so both parts are in the drop.
    * - R2-1
      - A packet discarded behind a backlog has stored cells that the partition can't tell apart, so
        they are joined to the queue's next packet.
@@ -227,7 +256,11 @@ is still to be run.
      - Two ordinary flops follow the two asynchronous ones, and the minimum reset lengths include them.
      - all_resets: every reset at once at its minimum length from a random point in traffic, cfg and
        core resets in each cfg cycle of a register write, and receive and core resets in each receive
-       cycle of a calendar crossing. The four-state reset simulation is still to be run.
+       cycle of a calendar crossing. The four-state reset simulation of the whole sign-off of
+       e4711bf (``make reset-sim-port`` and ``make reset-sim-top``) starts port-11's and top-15's
+       final netlists from unknown state and holds every reset low for its minimum length. Every
+       control output is known from 9.166 ns on and stays known for 200 core cycles from 62.352 ns.
+       It judges no data output and no value.
    * - R2-5
      - A link TX reset removes a burst from the middle of a packet, and the rest of the packet is sent
        as good.
@@ -262,10 +295,10 @@ is still to be run.
        383 um. Repeated M7 wire with LVT buffers needs about 153 ps for that, and M5 or RVT 250 to 300
        ps, so the estimate misses by 40 to 190 ps.
      - serious
-     - None yet, and the budget (top 556 ps, partition 525 ps) is kept. The fix under study splits the
-       lk_r* budget as rd_rdata is split (top 889 ps, partition 192 ps) and places each partition's
-       link return select beside its own pins. A register stage is no fix, because a walk at one cell
-       per three cycles falls below the 0.415 cells per cycle of a link at full rate.
+     - None, and the budget (top 556 ps, partition 525 ps) is kept. The fix that was studied would
+       split the lk_r* budget as rd_rdata is split (top 889 ps, partition 192 ps) and place each
+       partition's link return select beside its own pins. A register stage is no fix, because a walk
+       at one cell per three cycles falls below the 0.415 cells per cycle of a link at full rate.
      - Closed by run top-15. Its routed layout, timed on the sign-off's parasitics by ``make
        review-top``, meets every link bank's return into the partitions at SS, the worst by 185.5 ps
        (link bank 6) and the best by 270.0 ps (link bank 3), all into u_port0's lk_rerror or
@@ -305,7 +338,7 @@ is still to be run.
        flops, 72 to 90 ps of LVT clock to output and the 5% derate, the estimate gives 420 to 515 ps
        against the 470 ps that the output path has.
      - moderate
-     - None yet, and the spine stays 30 um. The review proposed 40 um with LVT or SLVT repeaters on the
+     - None, and the spine stays 30 um. The review proposed 40 um with LVT or SLVT repeaters on the
        clock trunk and the output leg.
      - Closed by run top-15 (``make review-top`` on the sign-off's layout and parasitics). Stage 2 to
        dn_out meets setup at SS by 128.4 ps and hold at FF by 43.2 ps, and dn_in to stage 1 by
