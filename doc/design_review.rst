@@ -477,15 +477,20 @@ A case that holds a bank only by traffic volume says so.
 Surviving mutants
 =================
 
-The sign-off's mutant check of the RTL at commit bbf3831 left seven survivors at each level. Three of
-them now have a case that fails on them, and top 98 is still open. For the others the table gives the
-reason why we expect no port test to fail them. These reasons come from reading the RTL and are not
-proofs, so the mutants stay survivors. The kills were seen in Verilator on a copy of the RTL that
-carries one mutant at a time, with every run of the testbench, and the figures in the table come from
-those runs and the same runs on the frozen RTL, not from the sign-off. The sign-off's mutant check of
-the new testbench at the top catches 27 of 30 and 19 of 20, with top 28, 92 and 109 caught by the runs
-named here and top 0, 17, 29 and 98 left. At the partition it catches 27 of 30 and 16 of 20, with the
-same seven survivors as before.
+The sign-off's mutant check of the RTL at commit bbf3831 left seven survivors at each level. Five of
+them now have a case that fails on them. For the others the table gives the reason why we expect no
+port test to fail them. These reasons come from reading the RTL and are not proofs, so the mutants
+stay survivors. The kills of top 28, 92 and 109 were first seen in Verilator on a copy of the RTL that
+carries one mutant at a time, and the figures in their rows come from those runs. The sign-off's mutant
+check of that testbench at the top catches 27 of 30 and 19 of 20, and at the partition 27 of 30 and 16
+of 20; this is the testbench of release 1.0. Commit 7cf0972 then added the cases for top 98 and
+partition 102, and the sign-off's mutant check of it (``--only design,bench,mutants`` at both levels)
+catches 27 of 30 and 20 of 20 at the top and 27 of 30 and 17 of 20 at the partition, with the bench
+figures unchanged. Top 0, 17 and 29 and partition 11, 16, 18, 90, 99 and 100 are left.
+
+The sign-off simulates each mutant in the RTL as Yosys writes it, without assertions, and the
+testbench does not reach inside the design. An assertion on a gated clock, such as one that would
+fail partition 11's always-open gate, can therefore not catch a mutant there, and none was written.
 
 .. list-table::
    :header-rows: 1
@@ -533,18 +538,20 @@ same seven survivors as before.
      -
    * - top 98
      - channel 14 of partition 1 takes every window of walker 1 as holding a next cell
-     - open. It matters only in a cycle in which walker 1 offers the channel its head alone. Two further
-       cases in drr (walkers handing channels over in multi-burst packets, and the second walker carrying
-       on behind a busy channel) did not fail on it, and a probe of the channel that is not kept found
-       only four such cycles and no pick after them. Both cases were taken out again.
-     -
+     - second_walker_tail on link 1: channel 13 takes a 1,024-byte packet on a quantum of 64, which
+       keeps walker 0 bound to it, and channel 14 a three-cell and then a one-cell packet, so walker 1
+       offers that cell alone. The mutant frees it at its read in place of keeping it as the retained
+       tail, so the pool count after draining is one high and the channel's next packet matches none
+       sent. Earlier cases in drr had not reached this cycle.
+     - protocol
    * - partition 102
      - the TX FIFO loads line 19 in every cycle in which its write pointer stands there
-     - none. The write side holds at most 19 lines, as the specification derives under TX FIFO, and a
-       reset moves its pointer to line 0, so the line at the write pointer is never one that the read
-       side still has to send. The same change on every line does show, in a sweep of TX resets that is
-       not kept, in the link cycles after a TX reset in which the read side still sends its old lines.
-     -
+     - stopped_link_steps on every link: the TX clock stops under the link's backlog and then runs
+       one edge at a time with 40 ns after each. With the clock stopped the FIFO can hold all 20
+       lines, which the derivation of 19 lines under TX FIFO in the specification does not cover,
+       and the write pointer then stands on the oldest line. The mutant overwrites it, and link 2
+       sends a control word with a bad CRC24 and then bursts that match no packet.
+     - link_reset
    * - partition 11
      - the state clock gate of channel 13 is always open
      - none. In a cycle without an event every register of the group loads its own value, since a
@@ -569,7 +576,9 @@ same seven survivors as before.
    * - partition 100
      - channel 36 sets its tip as known on every window but walker 1's
      - none. The first event of a channel after reset is its first commit, which sets the tip in both
-       versions, and the tip then stays known until the next reset.
+       versions, and the tip then stays known until the next reset. A pick, a refill, a bound walker
+       and a queued cell all need a commit first, and the core reset that clears the tip clears
+       them too. At the partition the mutant is in every partition.
      -
 
 Reset tests

@@ -543,7 +543,10 @@ only when bld_free_words less its outstanding reservation covers the cell's rese
 can fall below the outstanding reservation for a cycle (by the 3 words when the margin starts), and the
 read issue then takes the room as zero, never as a wrapped difference. A presented cell therefore
 always finds room, and the builder never drops or stalls one. With the link clock stopped under a
-backlog the FIFO fills to 19 lines, where bld_free_words is 0 with about 5 words still free.
+backlog the FIFO fills to 19 lines, where bld_free_words is 0 with about 5 words still free. When the
+clock then runs one edge at a time with long pauses, all 20 lines can hold data at times, and the write
+pointer then stands on the oldest line, which the write side must leave alone until the read side has
+sent it. The link_reset run steps every link's clock in this way.
 
 Pipelines and the cycle budget
 ==============================
