@@ -31,20 +31,7 @@ reset-bench:
 	done; \
 	exit $$status
 
-# Each case is a patch of the RTL that must make the run named beside it fail. The patched copy
-# stands in the build folder, never in rtl/.
-RESET_SELFTEST_CASES := reset_xoff_request_kept:xoff_sweep
+# The self-test's cases run in bench-selftest's loop, with the patched RTL copy in the build folder
+RESET_SELFTEST_CASES := reset:reset_xoff_request_kept:xoff_sweep:BENCH.FAIL
 reset-bench-selftest:
-	for entry in $(RESET_SELFTEST_CASES); do \
-	    case=$${entry%%:*}; run=$${entry##*:}; dir=$(RESET_BENCH)/selftest/$$case; \
-	    rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
-	    patch -s -d $$dir -p1 < tests/cases/$$case.patch; \
-	    $(call reset_files,$$dir/rtl,$$dir/files.f); \
-	    if $(call reset_run,$$dir,$$run); then \
-	        echo "reset-bench-selftest: $$case passed run $$run"; exit 1; \
-	    fi; \
-	    grep -q 'BENCH FAIL' $$dir/$$run.log \
-	        || { echo "reset-bench-selftest: $$case did not reach a verdict in run $$run"; tail -n 20 $$dir/$$run.log; exit 1; }; \
-	    echo "reset-bench-selftest: $$case fails run $$run as expected:"; \
-	    grep -h -m 3 'BENCH FAIL at' $$dir/$$run.log; \
-	done
+	$(MAKE) --no-print-directory bench-selftest BENCH_SELFTEST_CASES="$(RESET_SELFTEST_CASES)"
