@@ -33,6 +33,8 @@ port-10  as port-9, shift D-pin hold cut, resets held  routed (final-port),     
          in shift, SLVT pads (constraints d064d69)     sign-off slack passed
 port-11  as port-10, shift input cut without the       routed (final-port), whole    +7.2      0          +0.1 (func)            not read  0 (router)  10,969 (66%)
          clock ports (26ad9f1), 8 threads              sign-off PASS at e4711bf
+port-12  release 1.0 (ed0f669), clean checkout,        routed (final-port), whole    +7.2      0          +0.1 (func)            not read  0 (router)  10,969 (66%)
+         8 threads                                     sign-off and release PASS
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -81,6 +83,8 @@ top-14  port-11's views, 25 ps setup margin in the    GDS; sign-off slack only  
         routed ECO (a2a7fb4), 8 threads
 top-15  as top-14, memory clock wires in pieces of    GDS; whole sign-off PASS at   +44.8     0          +7.4       not read    0           6,410
         100 um (e4711bf), 8 threads                   e4711bf
+top-16  release 1.0 (ed0f669), clean checkout,        GDS; whole sign-off and       +44.8     0          +7.4       not read    0           6,410
+        port-12's views, 8 threads                    release PASS
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -88,7 +92,8 @@ and link ports of the first top placements" covers runs top-1 to top-3, and "Top
 global route with the 40-channel partition" covers runs top-4 to top-6 with the review's
 allocation, read-bus and pass-through figures. "Top placement on the partition's own views"
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
-round 1" covers port-10 and top-13, and "Closure round 2" covers port-11, top-14 and top-15.
+round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and top-15, and
+"Release 1.0" covers port-12 and top-16.
 
 Runs of the testbench
 =====================
