@@ -265,6 +265,9 @@ abstract itself. Each file is listed in build/handoff/MANIFEST.txt with the targ
 size, its SHA-256 and its source, under the commit of the working tree and a note of every tracked
 file that differs from it.
 
+Release 1.0 is commit ``ed0f669``. Its hand-off was written by ``make handoff`` on the build of its
+whole sign-off, from a clean working tree, and the release note lists the files.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 44
