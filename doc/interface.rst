@@ -249,19 +249,40 @@ may carry EOP_Format 4'b0000 because it closes nothing. An idle line is four wor
 Each committed packet is sent once, in its queue's order, as bursts of up to 256 bytes, unless a reset
 discards it. A packet's bursts
 carry the channel number CHANNEL_MAP of its queue. Bursts of different channels interleave, and the
-packets of one channel never do. A cut packet ends with an error end of packet, and so does a packet
-that a TX reset of its link broke, except in the two cases that the specification lists as known
-limits of the TX reset. A packet goes out with every byte that was stored for it, so a cut
-packet's last burst holds the cut cell's bytes before the error end.
+packets of one channel never do. A cut packet ends with an error end of packet. A packet goes out
+with every byte that was stored for it, so a cut packet's last burst holds the cut cell's bytes before
+the error end.
 
 While a reset clears link N's TX FIFO, the link sends idle lines, and LINK_STATUS bit 0 of partition
 N and STATUS bit 4+N read 0 until both sides run again. If ilk_tx_clkN is stopped through a core
 reset, the link side resets itself when the clock starts, with no TX reset needed. The lines sent at
 the first two rising edges of the clock may still continue what the link was sending when it stopped,
-and from the third edge the link sends idle lines until both sides run again. No line stored before
-the reset is sent after that, and link N runs again within about 7 link cycles and 7 core cycles of
+and the line of the third edge is idle. From the fourth edge the link sends the closing bursts
+described below, for the packets that the receiver still has open, and then idle lines until both
+sides run again. No line stored before the reset is sent after that, and link N runs again within about 7 link cycles and 7 core cycles of
 the clock's first edge. While the clock stays stopped, the two status bits read 0 and no burst is
 picked for link N.
+
+After a TX reset of link N, or after the link side resets itself as above, the receiver sees the
+following, in this order:
+
+#. idle lines while the link side is in reset. A burst that was on the wire stops without its closing
+   word, and the idle word after it carries a CRC24 that does not cover its data.
+#. one closing burst for each channel that has a packet open at the receiver, lowest channel number
+   first, whatever its XOFF bit. It is the line {burst control word with SOP 0 and the channel,
+   data word 64'h0, idle control word with EOP_Format 4'b0001, idle control word} followed by an idle
+   line. A channel is open when its last burst control word on the wire was not followed by a control
+   word with an end of packet before the next burst control word.
+#. idle lines until both sides of the FIFO run again, and then the bursts picked after the reset. No
+   burst from before the reset follows.
+
+A packet that the reset broke, and that still has bursts in its queue, goes out later with its first
+burst's SOP set to 1 and its CRC24 corrected, and ends with an error end of packet. Its bursts can
+interleave with those of other channels as usual. No burst with SOP 0 ever reaches a channel that has
+no open packet at the receiver, and every packet open at the receiver before the reset ends with an
+error end of packet. A core reset with the link clock running clears the record of open packets, so
+after it, and after a TX reset that overlaps it, no closing burst is sent. The specification lists this
+as a known limit of the core reset.
 
 XOFF input
 ----------

@@ -644,7 +644,9 @@ Crossings
    * - From, to
      - Scheme
    * - core_clk to ilk_tx_clk
-     - the TX FIFO above
+     - the TX FIFO above, and the registered core reset, which enters the link clock through two
+       two-flop synchronizers. One is cleared by the link's TX reset and resets the link side. The other
+       has no reset and clears only the link output's record of open packets (see Resets).
    * - ilk_rx_clk to core_clk
      - request and acknowledge toggles, each through two flops. The sent calendar stays frozen until the
        acknowledge returns, and a newer calendar waits in a pending register, so the latest one still
@@ -721,9 +723,10 @@ Each reset alone
    * - ilk_tx_rst_nN
      - clears both sides of link N's TX FIFO, and the link sends idle control words once its clock runs
        out of reset. Partition N stops picking from the cycle after the reset asserts in core_clk until
-       its TX side runs again. Cells that were in the FIFO are already freed and are lost. A packet
-       whose channel has its mid-packet flag set is finished after the reset, and its last burst
-       carries an error end of packet, with the two exceptions given below.
+       its TX side runs again. Cells that were in the FIFO are already freed and are lost. After
+       the reset the link first closes, with an error end of packet, every packet that the receiver
+       has open, and the rest of a packet that the reset broke goes out later as a packet of its own
+       with SOP and an error end, as given below.
    * - ilk_rx_rst_nN
      - clears both ends of link N's XOFF handshake (request and acknowledge toggles, pending register,
        core copy) and sets all 64 XOFF bits of link N. Picks on link N resume only once a complete
@@ -749,30 +752,91 @@ with both clocks running the level rises and falls inside it, so a TX reset alon
 without the level. The level clears at most about 15 ns after the raw TX reset falls and its link copy
 8 ns later, while the link side stays in reset for at least 28 ns at the minimum length.
 
-Each channel keeps a mid-packet flag on the core side, which follows the charges, not the link. It is
-set when a burst of the channel that does not end its packet is charged, and cleared when a burst
-that ends its packet is charged, which for a burst of one or two cells is the cycle after its pick.
-A core reset clears it. A burst is picked with SOP when the flag is clear. While the TX reset of the
-link is asserted in core_clk, and until every burst picked before it has been handed to the builder,
-every channel whose flag is set is marked, and the burst that later ends its packet carries an error
-end of packet. Because the flag follows the picks and every burst picked before the reset is
-discarded, two cases escape it, and we list them as known limits of the TX reset.
+A TX reset loses the lines in the FIFO and every burst picked before it, so the core cannot know
+which packets the receiver has open. The link output therefore keeps that record itself, from the words
+that it sends. It holds one open bit for each of the 64 channel numbers. A burst control word sets the
+bit of its channel, and a control word whose EOP_Format is not 4'b0000 clears the bit of the burst
+that it closes. A burst cut by the reset leaves its bit set, because the idle words that follow it
+close nothing. Only a core reset clears the record, through a two-flop synchronizer of its own on the
+link clock that no link reset clears, so a TX reset finds the record as the receiver last saw it.
+Lines that were in the FIFO but never sent leave no trace in it, which is why the record follows the
+wire and not the writes into the FIFO. A record kept at the writes would open channels whose bursts
+the reset then discards, and the closing burst on such a channel would be a continuation that the
+receiver cannot place.
 
-* Packet P of channel c is sent as B1 (256 bytes, SOP) and B2 (44 bytes, end). B1 reaches the wire,
-  B2 is picked and the reset asserts before B2 is written. B2's pick cleared the flag and B2 is
-  discarded, so no burst carries P's error end, and the receiver sees c's next packet start after a
-  burst without an end.
-* B1 is picked and discarded before it reaches the wire. B2 then goes out after the reset with SOP 0
-  and an error end, on a channel that has no open packet at the receiver.
+After each reset of the TX side (its own reset, the core reset, or the level that a core reset leaves
+for a stopped link clock), the output closes every channel that is open in the record before it sends
+any line from the FIFO. A closing burst is one line followed by an idle line, so that it fills the
+four word slots of the shortest burst:
 
-The planned fix sets the flag from what has been written to the TX FIFO, and after a TX reset sends
-one short burst with an error end on every channel whose packet has no burst left.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Closing line for channel c
+   * - 0
+     - burst control word, SOP 0, EOP_Format 4'b0000, channel c, CRC24 over itself
+   * - 1
+     - data word 64'h0
+   * - 2
+     - idle control word with EOP_Format 4'b0001 (error end of packet), CRC24 over word 1 and itself
+   * - 3
+     - idle control word 64'h8000_0000_00D6_3DBA
+
+Channels are closed from the lowest number up, one every two link cycles, so 40 open channels take
+80 link cycles (208 ns). A closing burst is sent whatever the channel's XOFF bit, because XOFF acts
+only on picks and a closing burst is not picked. The whole burst and its closing word are in one line,
+so a second reset either finds the channel still open or already closed, never half closed, and the
+output closes what is still open after the second reset ends. Once no channel is open, the output
+sends lines again as soon as the read side runs, and the first burst that follows the reset can only
+come after the last closing burst.
+
+The core side keeps a mid-packet flag for each channel, which follows the charges. It is set when a
+burst of the channel that does not end its packet is charged, and cleared when a burst that ends its
+packet is charged, which for a burst of one or two cells is the cycle after its pick. A core reset
+clears it. A burst is picked with SOP when the flag is clear. While the TX reset of the link is
+asserted in core_clk, and until every burst picked before it has been handed to the builder, every
+channel whose flag is set is marked, and the burst that later ends its packet carries an error end of
+packet. The rest of such a packet therefore goes out after the reset with SOP 0 on a channel that the
+closing bursts have closed, or that the receiver never opened because its earlier bursts were
+discarded. The output sets SOP in any burst control word that would continue a packet on a channel
+whose bit is clear, and corrects its CRC24, so that the rest goes out as a packet of its own that
+begins with SOP and ends with an error end of packet.
+
+The receiver therefore sees every packet that a TX reset breaks end with an error end of packet, and
+never sees a burst with SOP 0 on a channel with no open packet. Take packet P of channel c, sent as B1
+(256 bytes, SOP) and B2 (44 bytes, end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - At the TX reset
+     - On the link after it
+   * - B1 on the wire, B2 picked and discarded
+     - a closing burst on c. P ends with its error end.
+   * - B1 on the wire, B2 not picked yet
+     - a closing burst on c, and later B2 with SOP set by the output and an error end
+   * - B1 picked and discarded, or in the FIFO and lost, B2 not picked yet
+     - no closing burst on c, and later B2 with SOP set by the output and an error end
+   * - B1 and B2 both on the wire
+     - nothing for P, which ended whole
+   * - B1 in the FIFO and lost, B2 picked and discarded
+     - nothing for P, which the receiver never saw
+
+A broken packet can thus reach the receiver as two errored pieces, B1 with the closing burst and then
+its rest. Both end with an error end of packet, so the receiver drops both. We do not hold back the
+closing burst of a channel whose packet still has bursts to come, because the link side cannot see the
+core's flags without a further crossing, and the rest may be held up by XOFF for any time. No register
+counts the closing bursts or the bursts whose SOP was set.
 
 If the link clock is stopped through a core reset, the level takes two link clock edges to cross
 when the clock starts. The lines registered at those two edges still come from the read side's old
 state, so a burst that was on the wire when the clock stopped may go on for up to two lines. From the
-third edge the link sends idle lines, and the read side never sends a line from before the reset
-again. The TX side runs again, and the partition picks for the link again, within about 7 link cycles
+third edge the link sends an idle line, from the fourth the closing bursts of the packets that the
+receiver has open, since the record of open packets missed the core reset, and then idle lines. The
+read side never sends a line from before the reset again. The TX side runs again, and the partition picks for the link again, within about 7 link cycles
 and 7 core cycles of the clock's first edge. While the clock stays stopped, the TX side reports that it is not
 running and the partition picks nothing for that link.
 
@@ -784,9 +848,16 @@ every channel XOFF until a calendar sent after the clock starts has crossed.
 
 A burst that is on the wire when its TX FIFO is cleared stops without its closing control word. The
 next word is an idle control word whose CRC24 does not cover the cut burst's data, so the receiver
-sees a CRC24 error on that burst. After a core reset no error end of packet can follow, because the
-core no longer knows the packet. The receiver then sees the channel's next burst with SOP after one
-without EOP, which it must treat as an error. We list this as a known limit of the core reset.
+sees a CRC24 error on that burst. After a TX reset the closing burst then ends the packet. A core
+reset with the link clock running clears the record of open packets along with the rest of the core,
+and no error end of packet can follow, because the core no longer knows the packet. The receiver then
+sees the channel's next burst with SOP after one without EOP, which it must treat as an error. We list
+this as a known limit of the core reset, and it applies as well to a TX reset that overlaps a core
+reset with the link clock running. The change that closes packets after a TX reset does not
+cover it, because the record must start cleared at power-up, when the core reset is the only reset
+that the block sees with both clocks running. If the link clock is stopped through the whole core
+reset, its synchronizer never sees the reset and the record is kept, so the output closes the open
+packets when the clock starts, as after a TX reset.
 
 Minimum lengths
 ---------------

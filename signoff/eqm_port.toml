@@ -249,6 +249,12 @@ reason = "The registered core reset is a level that is held for many core cycles
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst"]
+to = ["u_core_reset_open.meta"]
+reason = "The registered core reset also enters ilk_tx_clk through a two-flop synchronizer that no reset clears, so that a TX reset leaves the link output's record of open packets alone. The reset is a level held for many core cycles."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst"]
 to = ["u_core_reset_rx.meta"]
 gated_by = ["u_rx_reset_rx.release_pipe[1]"]
 reason = "The registered core reset enters ilk_rx_clk as a level through a two-flop synchronizer, cleared by the synchronized ilk_rx reset."

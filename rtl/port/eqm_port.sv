@@ -78,6 +78,7 @@ module eqm_port
   logic rx_link_rst_n_core;
   logic core_rst_tx;
   logic core_rst_rx;
+  logic core_rst_open;
   logic drain;
   logic flight_empty;
   logic tx_core_rst;
@@ -126,6 +127,15 @@ module eqm_port
     .rst(!tx_link_rst_n_tx),
     .d(core_rst),
     .q(core_rst_tx)
+  );
+
+  // The link output's record of open packets must outlive a TX reset, so its core reset comes
+  // through a synchronizer of its own that no link reset clears
+  eqm_sync_bit #(.WIDTH(1)) u_core_reset_open (
+    .clk(ilk_tx_clk),
+    .rst(1'b0),
+    .d(core_rst),
+    .q(core_rst_open)
   );
 
   eqm_sync_bit #(.WIDTH(1)) u_core_reset_rx (
@@ -599,6 +609,7 @@ module eqm_port
     .core_rst(tx_core_rst),
     .tx_clk(ilk_tx_clk),
     .tx_rst(tx_side_rst),
+    .open_clear(core_rst_open),
     .scan_en(scan_en),
     .cell_valid(cell_valid),
     .cell_data(cell_data),

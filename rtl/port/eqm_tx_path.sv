@@ -6,6 +6,7 @@ module eqm_tx_path
   input  logic         core_rst,
   input  logic         tx_clk,
   input  logic         tx_rst,
+  input  logic         open_clear,
   input  logic         scan_en,
   input  logic         cell_valid,
   input  logic [255:0] cell_data,
@@ -112,7 +113,9 @@ module eqm_tx_path
 
   eqm_tx_output u_output (
     .clk               (tx_clk),
-    .rst               (tx_rst || !read_running),
+    .rst               (tx_rst),
+    .read_hold         (!read_running),
+    .open_clear        (open_clear),
     .read_line         (read_line),
     .read_ready        (read_ready),
     .read_later_control(read_later_control),
