@@ -1,15 +1,17 @@
-# Murphi models of the queue protocol and the ingress pipeline (make model, not in CI)
+# Murphi models of the queue protocol, the ingress pipeline and the TX side after its resets
+# (make model, not in CI)
 
 # Keep whatever default goal the including Makefile had, since this file may come first.
 MODEL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 MODEL_BUILD := build/model
-MODEL_SOURCES := model/queue_protocol.m model/ingress_pipeline.m
+MODEL_SOURCES := model/queue_protocol.m model/ingress_pipeline.m model/tx_reset.m
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # runs that must finish without an error
-MODEL_PASS := queue_protocol queue_protocol_drain ingress_pipeline ingress_pipeline_aged_count
+MODEL_PASS := queue_protocol queue_protocol_drain ingress_pipeline ingress_pipeline_aged_count \
+  tx_reset tx_reset_three_bursts tx_reset_three_channels tx_reset_stopped_clock
 
 model_source_queue_protocol := model/queue_protocol.m
 model_edit_queue_protocol :=
@@ -20,11 +22,25 @@ model_edit_ingress_pipeline :=
 model_source_ingress_pipeline_aged_count := model/ingress_pipeline.m
 model_edit_ingress_pipeline_aged_count := -e 's/FREE_COUNT_AGE: 0/FREE_COUNT_AGE: 1/'
 
+# The three-burst run drops the liveness check, which would take it past MODEL_SECONDS.
+model_source_tx_reset := model/tx_reset.m
+model_edit_tx_reset :=
+model_source_tx_reset_three_bursts := model/tx_reset.m
+model_edit_tx_reset_three_bursts := -e 's/^  BURSTS: 2;/  BURSTS: 3;/' -e '/^liveness/,+1d'
+model_source_tx_reset_three_channels := model/tx_reset.m
+model_edit_tx_reset_three_channels := -e 's/^  CHANNELS: 2;/  CHANNELS: 3;/' -e 's/^  PACKETS: 2;/  PACKETS: 1;/'
+model_source_tx_reset_stopped_clock := model/tx_reset.m
+model_edit_tx_reset_stopped_clock := -e 's/KNOWN_LIMIT: true/KNOWN_LIMIT: false/' \
+  -e 's/CORE_RESET_WITH_CLOCK: true/CORE_RESET_WITH_CLOCK: false/'
+
 # runs that must find an error, each with one design rule broken
 MODEL_FAIL := queue_protocol_no_retained_tail queue_protocol_early_free_only \
   queue_protocol_early_end_read queue_protocol_early_commit queue_protocol_no_init \
   queue_protocol_low_reserve ingress_pipeline_no_last_write_bypass ingress_pipeline_word_bypass \
-  ingress_pipeline_no_init ingress_pipeline_low_reserve ingress_pipeline_aged_count_low_reserve
+  ingress_pipeline_no_init ingress_pipeline_low_reserve ingress_pipeline_aged_count_low_reserve \
+  tx_reset_record_from_writes tx_reset_no_sop_set tx_reset_no_closing tx_reset_early_bursts \
+  tx_reset_record_cleared tx_reset_mark_in_reset_only tx_reset_closing_skips_xoff \
+  tx_reset_known_limit
 
 model_source_queue_protocol_no_retained_tail := model/queue_protocol.m
 model_edit_queue_protocol_no_retained_tail := -e 's/RETAIN_TAIL: true/RETAIN_TAIL: false/'
@@ -49,6 +65,22 @@ model_edit_ingress_pipeline_low_reserve := -e 's/RESERVE: QUEUES + 1 + FREE_COUN
 model_source_ingress_pipeline_aged_count_low_reserve := model/ingress_pipeline.m
 model_edit_ingress_pipeline_aged_count_low_reserve := -e 's/FREE_COUNT_AGE: 0/FREE_COUNT_AGE: 1/' \
   -e 's/RESERVE: QUEUES + 1 + FREE_COUNT_AGE;/RESERVE: QUEUES + 1;/'
+model_source_tx_reset_record_from_writes := model/tx_reset.m
+model_edit_tx_reset_record_from_writes := -e 's/RECORD_FROM_WIRE: true/RECORD_FROM_WIRE: false/'
+model_source_tx_reset_no_sop_set := model/tx_reset.m
+model_edit_tx_reset_no_sop_set := -e 's/SOP_ON_CONTINUATION: true/SOP_ON_CONTINUATION: false/'
+model_source_tx_reset_no_closing := model/tx_reset.m
+model_edit_tx_reset_no_closing := -e 's/CLOSE_AFTER_RESET: true/CLOSE_AFTER_RESET: false/'
+model_source_tx_reset_early_bursts := model/tx_reset.m
+model_edit_tx_reset_early_bursts := -e 's/CLOSE_BEFORE_FIFO: true/CLOSE_BEFORE_FIFO: false/'
+model_source_tx_reset_record_cleared := model/tx_reset.m
+model_edit_tx_reset_record_cleared := -e 's/RECORD_KEPT_BY_TX_RESET: true/RECORD_KEPT_BY_TX_RESET: false/'
+model_source_tx_reset_mark_in_reset_only := model/tx_reset.m
+model_edit_tx_reset_mark_in_reset_only := -e 's/MARK_DURING_DRAIN: true/MARK_DURING_DRAIN: false/'
+model_source_tx_reset_closing_skips_xoff := model/tx_reset.m
+model_edit_tx_reset_closing_skips_xoff := -e 's/CLOSE_IN_XOFF: true/CLOSE_IN_XOFF: false/'
+model_source_tx_reset_known_limit := model/tx_reset.m
+model_edit_tx_reset_known_limit := -e 's/KNOWN_LIMIT: true/KNOWN_LIMIT: false/'
 
 MODEL_LOGS := $(MODEL_PASS:%=$(MODEL_BUILD)/%.log) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.log)
 
