@@ -928,7 +928,7 @@ Protocol models
 
 The queue protocol and the ingress pipeline are model-checked in two small Murphi models. ``make model``
 runs both outside CI, together with eleven variants that each break one rule below and
-must each fail. The figures here come from the ``make model`` run of the models as committed in
+must each fail, and the TX side model described further on. The figures here come from the ``make model`` run of the models as committed in
 0ead558, which took 4 min 8 s in all.
 
 .. list-table::
@@ -973,6 +973,62 @@ free count, the link write register and the commit register. The partition is re
 that frees each queue's cells in order and never its last committed one. At admission the cell's half
 of the word must equal what the same cells would give in order, and a field never written since
 power-up stops the run.
+
+The TX side after its resets is checked in a third model (model/tx_reset.m), burst by burst on one
+link, from commit c9bf3b1. Two channels with two packets each, of up to two bursts, are picked with
+SOP from the mid-packet flag, and the core marks flagged channels while a TX reset is asserted and
+until its drain ends. Bursts go from a queue of two picked bursts into a FIFO of two bursts and onto
+the wire, where the link output keeps its record of open channels, closes every open channel before
+any burst from the FIFO, and sets SOP on a continuation whose bit is clear. The receiver is each
+channel's open or closed state with the packet that it holds. TX resets, core resets with the link
+clock running or stopped, XOFF and the link clock change at any time, the core and link sides see a
+TX reset in either order, and the link may send two more bursts from its old state before a reset
+reaches it. The receiver must never see a continuation on a closed channel, and never a start of
+packet on an open channel unless a core reset with the link clock running has cleared the record
+while the channel was open (the known limit). Every packet that it takes without error must have been
+sent whole and in order. Once the link is past a reset and its closings, no channel that was open at
+the reset may still be open, and a packet begun before a TX reset may be open only while a burst of it
+is still to go out. The model leaves out cells, bytes, CRC24 values, deficits, the calendar handshake
+and the channel map, lets the closings go in any order, and clears the record in the step in which the
+link side enters a core reset, where the RTL's two synchronizers can resolve one link edge apart.
+
+Eight variants each break one rule and must fail: the record kept at the FIFO writes, no SOP set on a
+continuation, no closing bursts, FIFO bursts before the closings end, the record cleared by a TX reset,
+marking only while the reset is asserted, closings that skip channels in XOFF, and the known limit
+left unexcused. Each fails within a second. Which counterexample a failing variant finds depends on
+the race between the checker's four threads, so its message can change from run to run. The passing
+runs of ``make model`` at c9bf3b1 (27 runs in 10 min 9 s at 4 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Run
+     - Result
+     - States
+     - Time
+   * - TX reset, with the liveness check
+     - no error, covers hit
+     - 4,375,756
+     - 47 s
+   * - TX reset, three bursts a packet, no liveness check
+     - no error, covers hit
+     - 48,972,464
+     - 133 s
+   * - TX reset, three channels of one packet
+     - no error, covers hit
+     - 1,857,440
+     - 39 s
+   * - TX reset, core resets only with the link clock stopped, no known-limit allowance
+     - no error
+     - 2,413,572
+     - 23 s
+
+The last run shows that the known limit comes only from a core reset with the link clock running.
+The covers include both cases of review case R3-3, a packet whose first burst is on the wire and whose
+second is not yet picked, closings due on every channel at once, a closing due on a channel in XOFF,
+a second TX reset during the closings, a TX reset overlapping a core reset, and a core reset with the
+link clock stopped that keeps the record.
 
 The models run with these rules. Those that the ports can see are part of the sections above. The
 stages are those of the model, and the RTL differs from them as given after the list.
