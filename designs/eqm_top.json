@@ -144,7 +144,7 @@
       "+test=pool",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=link_reset",
+      "+test=link_reset,tx_reset",
       "+test=all_resets",
       "+test=registers",
       "+test=protocol"

@@ -1,8 +1,11 @@
-# Reset testbench of eqm_top: every run with the simulator, and its self-test on a faulty RTL copy
+# Reset testbench of eqm_top: every run with the simulator, its self-test on a faulty RTL copy, and
+# runs of either bench on another RTL tree
 
 RESET_BENCH := $(BUILD)/reset_bench
-RESET_RUNS := alone minimum xoff_sweep tx_sweep register_sweep
+RESET_RUNS := alone minimum xoff_sweep tx_sweep register_sweep closing_sweep
 RESET_BENCH_FILES := tb/eqm_model_pkg.sv tb/eqm_stim_pkg.sv tb/reset/eqm_reset_tb.sv
+# make reset-bench RESET_RTL=DIR runs the bench on the RTL tree in DIR
+RESET_RTL ?= rtl
 
 # $(call reset_files,RTL_DIR,LIST) writes the bench's source list with the RTL taken from RTL_DIR
 reset_files = { python3 scripts/bench_files.py designs/eqm_top.json signoff/eqm_top.toml \
@@ -19,7 +22,7 @@ endef
 reset-bench:
 	rm -rf $(RESET_BENCH)/runs
 	mkdir -p $(RESET_BENCH)/runs
-	$(call reset_files,rtl,$(RESET_BENCH)/runs/files.f)
+	$(call reset_files,$(RESET_RTL),$(RESET_BENCH)/runs/files.f)
 	status=0; \
 	for run in $(RESET_RUNS); do \
 	    start=$$(date +%s%N); \
@@ -35,3 +38,28 @@ reset-bench:
 RESET_SELFTEST_CASES := reset:reset_xoff_request_kept:xoff_sweep:BENCH.FAIL
 reset-bench-selftest:
 	$(MAKE) --no-print-directory bench-selftest BENCH_SELFTEST_CASES="$(RESET_SELFTEST_CASES)"
+
+# Each of these cases breaks one rule of the link output after a TX reset. They build the bench five
+# times, about 12 minutes, so they run with the whole sign-off's own checks and not in CI.
+CLOSING_SELFTEST_CASES := main:closing_highest_first:tx_reset:before.the.one.on.channel \
+    main:closing_no_gap:tx_reset:not.followed.by.an.idle.line \
+    main:closing_end_crc:tx_reset:has.CRC24 \
+    main:continuation_sop_kept:tx_reset:SOP.0.on.channel \
+    main:record_cleared_by_tx_reset:tx_reset:before.the.closing.bursts
+.PHONY: closing-selftest
+closing-selftest:
+	$(MAKE) --no-print-directory bench-selftest BENCH_SELFTEST_CASES="$(CLOSING_SELFTEST_CASES)"
+
+# $(call main_files,RTL_DIR,LIST) writes the top-level bench's source list with the RTL from RTL_DIR
+main_files = python3 scripts/bench_files.py designs/eqm_top.json signoff/eqm_top.toml | sed "s|^rtl/|$(1)/|" > $(2)
+
+# One run of the top-level bench on another RTL tree, such as a release's, with more plusargs if
+# given: make sim-rtl SIM_RTL=DIR TEST=run SIM_PLUSARGS=+case=name
+SIM_RTL ?= rtl
+SIM_PLUSARGS ?=
+.PHONY: sim-rtl
+sim-rtl:
+	mkdir -p $(SIM_BUILD)/other_rtl
+	$(call main_files,$(SIM_RTL),$(SIM_BUILD)/other_rtl/files.f)
+	$(SIM) -f $(SIM_BUILD)/other_rtl/files.f --top eqm_tb --timescale 1ns/1ps +test=$(TEST) +seed=$(SEED) \
+	    $(SIM_PLUSARGS) 2>&1 | tee $(SIM_BUILD)/other_rtl/$(TEST)_$(SEED).log
