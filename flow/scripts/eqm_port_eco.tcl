@@ -122,11 +122,19 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 # Core input registers, one corner a session
 # Their hold at FF and setup at SS pull against each other by a few ps, and a session with both
 # corners reads them with one mean clock arrival for both. A report session at SS writes each
-# register's setup slack, and a pad session at FF puts one LVT buffer before each register that
+# register's setup slack, and a pad session at FF puts one SLVT buffer before each register that
 # misses the hold margin and has the setup slack at SS to pay for it. The SLVT buffer gives the
 # most delay at FF for its delay at SS of the kit's buffers. With its wire it costs up to 20 ps at
 # SS and adds about 10 at FF, and this session reads setup about 4 ps better than the sign-off
 # (run port-9), so a register is padded only where 2 ps are left after that.
+# Where the setup slack is short of that, one RVT or LVT buffer that feeds only this register
+# (the port's buffer or a first round's hold cell) goes to SLVT, the one that gives back the least
+# that is enough. In SLVT the buffer right after the port, which sees the port's slow edge, gives
+# back about 20 ps at SS, any other RVT buffer about 10 and an LVT one half that, and the pad then
+# still adds 3 to 6 ps of hold at FF. A second swap would take back more hold than the pad adds.
+# One pad adds about 6 ps at FF, which left returned_data[21] at -0.5 ps in the sign-off with 48 ps
+# of setup to spare (run port-13). A register with that room gets one pad for each 6 ps that it
+# misses the margin by, at most three, and one more only for each further 20 ps of setup.
 set core_registers {}
 foreach pin [get_fanout -from $core_inputs -endpoints_only] {
     if {[string first / [get_full_name $pin]] > 0} {
@@ -141,7 +149,30 @@ if {$repair eq "report"} {
     close $report
     exit
 }
+# Buffers that feed only this register pin, each with what it gives back at SS in SLVT
+proc own_buffers {pin} {
+    set found {}
+    while 1 {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+            break
+        }
+        set inst [get_cells -of_objects $driver]
+        set cell [get_property $inst ref_name]
+        if {![string match BUF* $cell]} {
+            break
+        }
+        set pin [get_pins -of_objects $inst -filter "direction == input"]
+        set first [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
+        if {[regexp {_(R|L)$} $cell -> vt]} {
+            lappend found [list [expr {($vt eq "R" ? 10 : 5) * ($first ? 2 : 1)}] [get_full_name $inst]]
+        }
+    }
+    lsort -integer -index 0 $found
+}
 set padded {}
+set swapped {}
 if {$repair eq "pad"} {
     set report [open $::env(RESULTS_DIR)/$::env(ECO_SLACK_FILE)]
     set setup_slack [dict create]
@@ -151,12 +182,31 @@ if {$repair eq "pad"} {
     close $report
     foreach pin $core_registers {
         set name [get_full_name $pin]
-        if {[get_property $pin slack_min] < $hold_margin && [dict exists $setup_slack $name]
-            && [dict get $setup_slack $name] > 26} {
+        if {[get_property $pin slack_min] >= $hold_margin || ![dict exists $setup_slack $name]} {
+            continue
+        }
+        set room [expr {[dict get $setup_slack $name] - 26}]
+        set pads($name) 1
+        if {$room > 0} {
+            set need [expr {int(ceil(($hold_margin - [get_property $pin slack_min]) / 6.0))}]
+            set pads($name) [expr {max(1, min($need, 1 + int($room / 20), 3))}]
             lappend padded $name
+            continue
+        }
+        foreach buffer [own_buffers $pin] {
+            lassign $buffer gain buffer_name
+            if {$room + $gain > 0} {
+                lappend padded $name
+                lappend swapped $buffer_name
+                break
+            }
         }
     }
-    puts "eco $mode core input registers to pad: [llength $padded]"
+    set total 0
+    foreach name $padded {
+        incr total $pads($name)
+    }
+    puts "eco $mode core input registers to pad: [llength $padded], pads: $total, buffers to SLVT: [llength $swapped]"
 }
 set late [expr {$repair in {setup both} && $mode eq "func" && [worst max] < $setup_margin}]
 set early [expr {$repair in {hold both} && [worst min] < $hold_margin}]
@@ -189,9 +239,18 @@ if {$repair eq "setup"} {
 } elseif {$repair eq "hold"} {
     repair_timing -hold -hold_margin $hold_margin
 } elseif {$repair eq "pad"} {
+    foreach name $swapped {
+        set inst [[ord::get_db_block] findInst $name]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $name [regsub {_(R|L)$} [[$inst getMaster] getName] _SL]
+        $inst setDoNotTouch $kept
+    }
     foreach name $padded {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name] \
-            -buffer_name hold_eco -net_name hold_eco_net
+        for {set pad 0} {$pad < $pads($name)} {incr pad} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name] \
+                -buffer_name hold_eco -net_name hold_eco_net
+        }
     }
 } else {
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
