@@ -37,7 +37,7 @@ help:
 	@echo "lint sim synth-port synth-top equiv-port gp-port place-port timing-port check-port check-selftest"
 	@echo "route-port final-port views-port early-port early-top picture-port ci model doc"
 	@echo "checks checks-selftest check-views check-views-selftest handoff handoff-selftest signoff"
-	@echo "reset-bench reset-bench-selftest bench-selftest closing-selftest sim-rtl"
+	@echo "reset-bench reset-bench-selftest bench-selftest sim-rtl"
 
 # Lint, with the memories' models and the kit's cells as the testbench compiles them
 LINT := verilator --lint-only --timing --timescale 1ns/1ps -Wno-SPECIFYIGN
@@ -308,7 +308,7 @@ ci:
 # the partition and then on the top, and the project's own checks. Every step after the layout runs
 # even where an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := checks check-views scan-sim-port scan-sim-top reset-sim-port reset-sim-top reset-bench closing-selftest
+OWN_CHECKS := checks check-views scan-sim-port scan-sim-top reset-sim-port reset-sim-top reset-bench
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory THREADS=8 final-port views-port

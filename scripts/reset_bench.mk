@@ -34,21 +34,16 @@ reset-bench:
 	done; \
 	exit $$status
 
-# The self-test's cases run in bench-selftest's loop, with the patched RTL copy in the build folder
-RESET_SELFTEST_CASES := reset:reset_xoff_request_kept:xoff_sweep:BENCH.FAIL
-reset-bench-selftest:
-	$(MAKE) --no-print-directory bench-selftest BENCH_SELFTEST_CASES="$(RESET_SELFTEST_CASES)"
-
-# Each of these cases breaks one rule of the link output after a TX reset. They build the bench five
-# times, about 12 minutes, so they run with the whole sign-off's own checks and not in CI.
-CLOSING_SELFTEST_CASES := main:closing_highest_first:tx_reset:before.the.one.on.channel \
+# The self-test's cases run in bench-selftest's loop, with the patched RTL copy in the build folder.
+# The tx_reset cases each break one rule of the link output after a TX reset.
+RESET_SELFTEST_CASES := reset:reset_xoff_request_kept:xoff_sweep:BENCH.FAIL \
+    main:closing_highest_first:tx_reset:before.the.one.on.channel \
     main:closing_no_gap:tx_reset:not.followed.by.an.idle.line \
     main:closing_end_crc:tx_reset:has.CRC24 \
     main:continuation_sop_kept:tx_reset:SOP.0.on.channel \
     main:record_cleared_by_tx_reset:tx_reset:before.the.closing.bursts
-.PHONY: closing-selftest
-closing-selftest:
-	$(MAKE) --no-print-directory bench-selftest BENCH_SELFTEST_CASES="$(CLOSING_SELFTEST_CASES)"
+reset-bench-selftest:
+	$(MAKE) --no-print-directory bench-selftest BENCH_SELFTEST_CASES="$(RESET_SELFTEST_CASES)"
 
 # $(call main_files,RTL_DIR,LIST) writes the top-level bench's source list with the RTL from RTL_DIR
 main_files = python3 scripts/bench_files.py designs/eqm_top.json signoff/eqm_top.toml | sed "s|^rtl/|$(1)/|" > $(2)
