@@ -83,6 +83,14 @@ puts [format "eqm_top post-CTS: %d registers on core_clk, mean arrival %.1f ps" 
 # (u_data_bank6, run top-14), and the top's own skew reached 92.3 ps at FF against 78.5 ps at SS.
 set repeater_reach 100.0
 
+# Every buffer of a memory's branch is a BUFx16f, which the reach above was set for. Taking the cell
+# of the first candidate net's driver gave u_data_bank6 a chain of BUFx3 over 250 um, which clocked
+# it 117 ps after the registers' mean and left u_tail_ram's pin with 122 ps of slew at SS (run top-17).
+set memory_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+if {$memory_master eq "NULL"} {
+    error "eqm_top post-CTS: no BUFx16f_ASAP7_75t_R"
+}
+
 # Connects head to tail through a repeater between each two pieces of the wire, after taking away
 # the repeaters of the last try
 proc chain_memory_clock {block head tail wire name reach} {
@@ -141,9 +149,8 @@ foreach pass {1 2} {
         set name [string map {. _} [$memory getName]]
         set head [$block findInst clkbuf_memory_head_$name]
         if {$head eq "NULL"} {
-            set master [[lindex $candidates 0 2] getMaster]
-            set head [odb::dbInst_create $block $master clkbuf_memory_head_$name]
-            set tail [odb::dbInst_create $block $master clkbuf_memory_$name]
+            set head [odb::dbInst_create $block $memory_master clkbuf_memory_head_$name]
+            set tail [odb::dbInst_create $block $memory_master clkbuf_memory_$name]
             set wire [odb::dbNet_create $block clknet_memory_wire_$name]
             set net [odb::dbNet_create $block clknet_memory_$name]
             foreach clock_net [list $wire $net] {
@@ -192,6 +199,73 @@ dict for {memory pins} $memories {
         incr repeaters
     }
     puts "eqm_top post-CTS: [$memory getName] clock wire has $repeaters repeaters"
+}
+
+# Memories early at FF
+# The memory branches are aimed at the registers' mean at SS. Their RVT buffers gain more from SS
+# to FF than the registers' branches and far more than the partitions' SLVT trees, so at FF the
+# earliest memories came up to 35 ps before the earliest register and set the skew across levels
+# (u_data_bank2.u_macro at 236.9 ps and u_port3's last flop at 334.2 ps, run top-16). A memory
+# that arrives more than fast_lead before the registers' mean at FF gets SLVT buffers at its clock
+# pins, one at a time, as long as it stays within slow_lag after their mean at SS.
+# With every branch built of BUFx16f no memory needed one in run top-19, so the step only guards.
+set fast_lead 20.0
+set slow_lag 10.0
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+
+proc corner_arrival {iterm corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [sta_pin $iterm]]
+    if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "eqm_top post-CTS: no core_clk arrival at [[$iterm getInst] getName] in $corner"
+    }
+    return $late
+}
+
+proc corner_mean {iterms corner} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [corner_arrival $iterm $corner]}]
+    }
+    expr {$total / [llength $iterms]}
+}
+
+estimate_parasitics -placement
+set fast_mean [corner_mean $registers fast]
+set slow_mean [corner_mean $registers slow]
+puts [format "eqm_top post-CTS: registers' mean arrival %.1f ps at FF, %.1f ps at SS" $fast_mean $slow_mean]
+dict for {memory pins} $memories {
+    set name [string map {. _} [$memory getName]]
+    set tail [$block findInst clkbuf_memory_$name]
+    set added 0
+    while {$added < 3 && [corner_arrival [lindex $pins 0] fast] < $fast_mean - $fast_lead} {
+        incr added
+        set feed [[lindex $pins 0] getNet]
+        set buffer [odb::dbInst_create $block $delay_master clkbuf_memory_delay${added}_$name]
+        set net [odb::dbNet_create $block clknet_memory_delay${added}_$name]
+        $net setSigType CLOCK
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$tail getLocation]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        if {[corner_arrival [lindex $pins 0] slow] > $slow_mean + $slow_lag} {
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $feed
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr added -1
+            estimate_parasitics -placement
+            break
+        }
+    }
+    puts [format "eqm_top post-CTS: %s has %d delay buffers, %.1f ps at FF, %.1f ps at SS" [$memory getName] \
+        $added [corner_arrival [lindex $pins 0] fast] [corner_arrival [lindex $pins 0] slow]]
 }
 global_connect
 detailed_placement
