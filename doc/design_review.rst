@@ -266,7 +266,8 @@ An entry names only what its run checks, and says what was not run or not read.
        as good.
      - serious
      - Each channel keeps a mid-packet flag, and the packet's end after the reset carries an error end
-       of packet. R3-3 gives two cases that the flag misses.
+       of packet. R3-3 gave two cases that the flag missed, which the closing bursts of release 1.1
+       cover.
      - link_reset: TX reset of link 1 alone in mid-burst, after which a packet begun before it must be
        finished with an error end
    * - R2-6
@@ -326,11 +327,19 @@ An entry names only what its run checks, and says what was not run or not read.
        packet start after B1 without an end. In the reverse case B1 is discarded before the wire and
        B2 goes out after the reset with SOP 0 on a channel that has no open packet.
      - moderate
-     - Planned: set the flag from what has been written to the FIFO, and after a TX reset send one
-       short burst with an error end on every channel whose packet has no burst left. Until then both
-       cases are known limits of the TX reset.
-     - Open. The specification now states when the mid-packet flag is set and cleared, and lists both
-       cases under Resets. link_reset covers the case that the flag handles.
+     - Built in release 1.1. The link output keeps a record of the channels that have a packet open
+       at the receiver, from the words that it sends, and only a core reset clears it. After any
+       reset of the TX side it sends a closing burst with an error end on every open channel before
+       any other burst, and it sets SOP on a burst that would continue a packet on a channel that is
+       not open. The record follows the wire rather than the writes into the FIFO, because lines in
+       the FIFO are lost at the reset. The specification gives the scheme and the cases under Resets.
+     - Closed in release 1.1. link_reset,tx_reset drives both cases, many channels at once, XOFF
+       before the closing, a second TX reset during the closings, a TX reset overlapping a core
+       reset and a stopped link clock through the ports on link 0 and one other link, each case
+       failing on release 1.0's RTL. The reset bench's closing_sweep asserts the TX reset in every
+       core cycle from the last burst's release to 32 cycles later, and a second reset in each link
+       cycle around a closing burst. The TX reset model of ``make model`` checks the scheme with
+       eight rule-breaking variants.
    * - R3-4
      - The spine is 30 um wide and holds 468 M7 tracks, fewer than the 544 bits and the clock planned
        on M7 there. The dn_clk pin is on the north edge, so the clock trunk to stage 2 and the output
@@ -603,10 +612,16 @@ first to the tenth rx edge after a receive reset or a core reset must be ignored
 no calendar taken before one that is ignored, and from the eighth edge on it must be taken. A packet
 committed while a TX reset is held must leave whole once the link runs again.
 
-The two TX reset cases of R3-3 and the core reset's missing end of packet are known limits of the
-specification's Resets section and are not failed. The model takes a burst that continues a packet
-after a TX reset as an error end, takes a packet that has no burst left as lost within the TX FIFO's
-share, and drops whatever a core reset leaves unfinished on the wire.
+After a reset of the TX side the testbench keeps, for every link, the channels that the receiver has
+open and the link output's record, and checks each line whole: the closing bursts must match their
+specified line, come lowest channel first for exactly the open channels, each followed by an idle
+line and ahead of any other line. A continuation on a channel that the record holds closed fails,
+and so does a start of packet on an open channel, except on a channel that a core reset with the link
+clock running left open, which is the core reset's known limit and is counted, not failed. The
+reference model ends a packet with its closing burst, takes the rest of a broken packet with SOP set
+and an error end, and drops whatever a core reset leaves unfinished on the wire. The first closing
+burst after a TX reset must come within 60 idle lines, a bound of the testbench's own, since the
+specification gives none.
 
 .. list-table::
    :header-rows: 1

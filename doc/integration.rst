@@ -98,8 +98,11 @@ We suggest this order at power-up.
 5. Send a complete calendar on each link's XOFF input. A link sends no burst until it has received one
    after its last receive or core reset, and STATUS bits 11:8 show which links have.
 
-A core reset loses every stored cell. A link's TX reset loses the bursts in that link's FIFO and
-finishes the packets it broke with an error end, except in the two cases listed under Known limits.
+A core reset loses every stored cell. A link's TX reset loses the bursts in that link's FIFO. After
+it the link closes every packet open at the receiver with a short burst that carries an error end of
+packet, before any other burst, and the rest of a packet that the reset broke goes out later as a
+packet of its own, with SOP and an error end. The receiver's Interlaken layer therefore sees only
+well-formed bursts after a TX reset, and drops the broken packets by their error ends.
 A receive reset stops the link until a new calendar arrives. The cfg reset abandons an AXI access in
 progress and touches nothing else.
 
@@ -358,20 +361,11 @@ times the two levels flat with both netlists.
 Known limits
 ============
 
-The TX reset misses two cases of review case R3-3, which the specification lists under Resets.
-
-* Packet P of a channel goes out as B1 (256 bytes, start of packet) and B2 (44 bytes, end). B1
-  reaches the wire, B2 is picked, and the TX reset asserts before B2 is written. B2 is discarded with
-  every burst picked before the reset, so no burst carries P's error end, and the receiver sees the
-  channel's next packet start after B1 without an end.
-* B1 is picked and discarded before it reaches the wire. B2 then goes out after the reset with no start
-  of packet and an error end, on a channel that has no open packet at the receiver.
-
 A core reset cuts a burst on the wire without its closing control word, and the receiver sees a
-CRC24 error on it. No error end of packet can follow, because the core no longer knows the packet,
-so the receiver sees the channel's next burst start after one without an end, and must treat that as
-an error.
+CRC24 error on it. With the link clock running, the core reset also clears the link output's record
+of open packets, so no closing burst follows, and the receiver sees the channel's next burst start
+after one without an end, and must treat that as an error. This holds too for a TX reset that
+overlaps a core reset. If the link clock is stopped through the whole core reset, the record is kept
+and the link closes the open packets when its clock starts.
 
-Timing figures on memory paths rest on the kit's typical-only memory views and are estimates. The
-skew across levels (97.4 ps at FF against 100 ps) leaves the chip little room to move the
-partitions' clock pins against the top's own sinks.
+Timing figures on memory paths rest on the kit's typical-only memory views and are estimates.
