@@ -35,6 +35,12 @@ port-11  as port-10, shift input cut without the       routed (final-port), whol
          clock ports (26ad9f1), 8 threads              sign-off PASS at e4711bf
 port-12  release 1.0 (ed0f669), clean checkout,        routed (final-port), whole    +7.2      0          +0.1 (func)            not read  0 (router)  10,969 (66%)
          8 threads                                     sign-off and release PASS
+port-13  60,727 cells, TX reset ECO (c06db07), ECO     routed (final-port),          +5.4      0          -0.6 (func)            not read  0 (router)  11,182 (66%)
+         scripts of 1.0                                sign-off slack failed
+port-14  as port-13, buffers to SLVT before a pad      routed (final-port),          +5.4      0          -0.5 (func)            not read  0 (router)  11,182 (66%)
+                                                       sign-off slack failed
+port-15  as port-14, a pad for each 6 ps of hold       routed (final-port),          +5.4      0          +6.5 (func)            not read  0 (router)  11,182 (66%)
+         missed (3313d67)                              sign-off slack passed
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -85,6 +91,11 @@ top-15  as top-14, memory clock wires in pieces of    GDS; whole sign-off PASS a
         100 um (e4711bf), 8 threads                   e4711bf
 top-16  release 1.0 (ed0f669), clean checkout,        GDS; whole sign-off and       +44.8     0          +7.4       not read    0           6,410
         port-12's views, 8 threads                    release PASS
+top-17  port-13's views, 33,007 cells, scripts of     GDS; sign-off slack failed    -107.1    -4,939     +9.5       not read    0           not read
+        1.0, 8 threads
+top-18  as top-17, memory clock branches of BUFx16f   GDS; flow's own figures       +26.2     0          +15.1      not read    0           not read
+top-19  port-15's views, BUFx16f branches and the     GDS; sign-off slack passed    +62.0     0          +11.9      not read    0           not read
+        FF delay step (87659b3), 8 threads
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -93,7 +104,8 @@ global route with the 40-channel partition" covers runs top-4 to top-6 with the 
 allocation, read-bus and pass-through figures. "Top placement on the partition's own views"
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
 round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and top-15, and
-"Release 1.0" covers port-12 and top-16.
+"Release 1.0" covers port-12 and top-16, and "Release 1.1" covers port-13 to port-16 and top-17
+to top-20.
 
 Runs of the testbench
 =====================
