@@ -138,9 +138,10 @@ An entry names only what its run checks, and says what was not run or not read.
        length.
      - link_reset: link 3's TX clock stopped while its reset is held, and its receive clock stopped
        with a calendar crossing in flight before its receive reset. The scan flush of the whole
-       sign-off of e4711bf (``make scan-sim-port`` and ``make scan-sim-top``) shifts a walking one
-       and random bits through the 16 chains of port-11's netlist in 976 cycles and the 72 chains of
-       top-15's in 1,045 cycles, with every reset released. ``make check-floorplan`` in the same run
+       sign-off of 13378b0 (``make scan-sim-port`` and ``make scan-sim-top``) shifts a fixed
+       maximal-length pattern through the 16 chains of port-16's netlist in 976 cycles and the 72
+       chains of top-20's in 1,045 cycles, with every reset released, and finds all 13,951 and 61,828
+       flops at their chain report positions in every cycle. ``make check-floorplan`` in the same run
        finds the partition's 8 and the top's 6 DFFASRHQNx1 flops outside every chain, and no chain
        ending on a synchronizer's first stage.
    * - DR-11
@@ -497,6 +498,16 @@ partition 102, and the sign-off's mutant check of it (``--only design,bench,muta
 catches 27 of 30 and 20 of 20 at the top and 27 of 30 and 17 of 20 at the partition, with the bench
 figures unchanged. Top 0, 17 and 29 and partition 11, 16, 18, 90, 99 and 100 are left.
 
+Release 1.1 changed the partition's RTL, and the sign-off draws its mutants afresh from it, so the
+numbers move. At commit 64ab3dd the check catches 28 of 30 and 20 of 20 at the top and 27 of 30
+and 17 of 20 at the partition. Two mutants of the new draw lay in the changed logic and survived
+the first cases: a stuck bit in the choice of the lowest open channel on link 1 (top 1) and link 3's
+read-side hold input stuck at 0 (top 17). 64ab3dd runs the TX reset cases on all four links with
+all 40 channels open, with channels 40 to 63 in use, and with every link clock stopped through a
+core reset, which kills both. The survivors left are the mutants of the table below under their
+new numbers: top 0 and 18 (17 before), and partition 11, 16, 18, 90, 100 (99 before) and 101 (100
+before). No mutant like top 29 is in the new draw.
+
 The sign-off simulates each mutant in the RTL as Yosys writes it, without assertions, and the
 testbench does not reach inside the design. An assertion on a gated clock, such as one that would
 fail partition 11's always-open gate, can therefore not catch a mutant there, and none was written.
@@ -532,13 +543,13 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
        cycle the walker still offers the channel its window, or steals it for another channel, or the
        data read of its last pop reaches the channel, so the enable is already high.
      -
-   * - top 17
+   * - top 17 (18 in release 1.1)
      - the settings clock gate of channel 8 of partition 1 runs on the inverted clock
      - none. QUANTUM, LIMIT and CHANNEL_MAP of that channel then load half a cycle early, in the cycle
        of the write. The ports bound the moment a register write takes effect only by its handshake and
        its response.
      -
-   * - top 29, partition 99
+   * - top 29, partition 99 (100 in release 1.1)
      - the receive side of the XOFF crossing ignores its own reset (top 29, partition 0), or never sees
        the core reset (partition 99)
      - none. The core side's hold closes the receive side through every core reset and receive reset.
@@ -582,7 +593,7 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
      - none. Replenishments are then also decided with no channel backlogged, which can give a channel
        that becomes backlogged its quantum one cycle earlier. The specification does not fix that cycle.
      -
-   * - partition 100
+   * - partition 100 (101 in release 1.1)
      - channel 36 sets its tip as known on every window but walker 1's
      - none. The first event of a channel after reset is its first commit, which sets the tip in both
        versions, and the tip then stays known until the next reset. A pick, a refill, a bound walker

@@ -41,6 +41,8 @@ port-14  as port-13, buffers to SLVT before a pad      routed (final-port),     
                                                        sign-off slack failed
 port-15  as port-14, a pad for each 6 ps of hold       routed (final-port),          +5.4      0          +6.5 (func)            not read  0 (router)  11,182 (66%)
          missed (3313d67)                              sign-off slack passed
+port-16  release 1.1 (13378b0), clean checkout,        routed (final-port), whole    +5.4      0          +6.5 (func)            not read  0 (router)  11,182 (66%)
+         8 threads                                     sign-off and release PASS
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -96,6 +98,8 @@ top-17  port-13's views, 33,007 cells, scripts of     GDS; sign-off slack failed
 top-18  as top-17, memory clock branches of BUFx16f   GDS; flow's own figures       +26.2     0          +15.1      not read    0           not read
 top-19  port-15's views, BUFx16f branches and the     GDS; sign-off slack passed    +62.0     0          +11.9      not read    0           not read
         FF delay step (87659b3), 8 threads
+top-20  release 1.1 (13378b0), clean checkout,        GDS; whole sign-off and       +62.0     0          +11.9      not read    0           6,365
+        port-16's views, 8 threads                    release PASS
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -130,6 +134,10 @@ mutant check, top, in CI               3a3712a                   open: 25 of 30,
 mutant check, partition, in CI         3a3712a                   passed: 27 of 30, 16 of 20
 mutant check, top, third               bdad854                   passed: 26 of 30, 17 of 20
 mutant check, partition, third         bdad854                   passed: 27 of 30, 16 of 20
+mutant check, top, TX reset ECO        00b2d45                   passed: 26 of 30, 20 of 20 (top 1 and 17
+                                                                 in the changed logic survive)
+mutant check, top, release 1.1         64ab3dd                   passed: 28 of 30, 20 of 20
+mutant check, partition, release 1.1   64ab3dd                   passed: 27 of 30, 17 of 20
 =====================================  ========================  ==========================================
 
 The records: "TX FIFO depth for back-to-back 256-byte bursts" covers the first two runs, and "Mutant
