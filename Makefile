@@ -60,6 +60,8 @@ sim:
 	python3 scripts/bench_files.py designs/eqm_top.json signoff/eqm_top.toml > $(SIM_BUILD)/files.f
 	$(SIM) -f $(SIM_BUILD)/files.f --top eqm_tb --timescale 1ns/1ps +test=$(TEST) +seed=$(SEED) \
 	    2>&1 | tee $(SIM_BUILD)/$(TEST)_$(SEED).log
+	@# The testbench ends with $$finish(0) on a failing run too, so the verdict line decides
+	grep -qx 'BENCH PASS' $(SIM_BUILD)/$(TEST)_$(SEED).log
 
 # Synthesis
 PORT_NET := $(PORT_BUILD)/synth/net/eqm_port.v

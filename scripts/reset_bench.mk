@@ -58,3 +58,5 @@ sim-rtl:
 	$(call main_files,$(SIM_RTL),$(SIM_BUILD)/other_rtl/files.f)
 	$(SIM) -f $(SIM_BUILD)/other_rtl/files.f --top eqm_tb --timescale 1ns/1ps +test=$(TEST) +seed=$(SEED) \
 	    $(SIM_PLUSARGS) 2>&1 | tee $(SIM_BUILD)/other_rtl/$(TEST)_$(SEED).log
+	@# The testbench ends with $$finish(0) on a failing run too, so the verdict line decides
+	grep -qx 'BENCH PASS' $(SIM_BUILD)/other_rtl/$(TEST)_$(SEED).log
