@@ -190,7 +190,7 @@ $(PORT_FINAL_DEF): $(PORT_BUILD)/final.sha
 	cp $(PORT_ECO_RESULTS)/6_final.odb $(PORT_FINAL)/eqm_port.odb
 	cp $(PORT_ECO_RESULTS)/6_final.gds $(PORT_FINAL)/eqm_port.gds
 	cp $(PORT_ECO_RESULTS)/6_final.v $(PORT_FINAL)/eqm_port.v
-	cp $(PORT_BUILD)/place/scan_chains.txt $(PORT_FINAL)/scan_chains.txt
+	cp $(PORT_REPORTS)/scan_chains.txt $(PORT_FINAL)/scan_chains.txt
 	for spef in $(PORT_SPEF); do cp $(PORT_ECO_RESULTS)/6_final.spef $$spef; done
 	$(call export_def,$(PORT_FINAL)/eqm_port.odb,$@) > $(PORT_FINAL)/export.log 2>&1
 
