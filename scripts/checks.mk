@@ -137,13 +137,29 @@ checks:
 	done; \
 	exit $$status
 
+# Power of each level by cell class, from the instance table of the sign-off's power check and the
+# layout that it read. The top also counts what the sign-off adds beyond its table: the memories'
+# stated power and each partition at its own run's power.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+.PHONY: power-classes
+power-classes:
+	mkdir -p $(CHECKS)
+	echo "Power by cell class of the sign-off runs in $(POWER_SIGNOFF)" > $(CHECKS)/power_classes.rpt
+	for level in eqm_port eqm_top; do \
+	    echo >> $(CHECKS)/power_classes.rpt; \
+	    python3 scripts/power_classes.py $$level $(POWER_SIGNOFF)/$$level >> $(CHECKS)/power_classes.rpt \
+	        || { tail -n 1 $(CHECKS)/power_classes.rpt; exit 1; }; \
+	done
+	grep -E '^(eqm_|level )' $(CHECKS)/power_classes.rpt
+
 # Each bad input must fail its check on the item named beside it. A case is
 # NAME:ITEM:KIND, where KIND tells which check reads tests/cases/NAME.
 SELFTEST := $(CHECKS)/selftest
 CHECKS_CASES := cells_hold_heavy.def:hold_buffers/eqm_port/SS:cells cells_slvt_heavy.def:slvt/eqm_port:cells \
     top_config_wide_gap.mk:outline:floorplan eqm_top.func.hold_break.sdc:hold/func/SS:flat \
     eqm_top.func.late_clock.sdc:insertion/core_clk/SS:flat eqm_top.func.slew_limit.sdc:clock_slew/func/SS:flat \
-    eqm_port.shift.scan_en_low.sdc:scan_d/eqm_port:scan_d eqm_top.shift.link_short.sdc:link_budget/ilk_rx_clk0/SS:link
+    eqm_port.shift.scan_en_low.sdc:scan_d/eqm_port:scan_d eqm_top.shift.link_short.sdc:link_budget/ilk_rx_clk0/SS:link \
+    power_no_class.tsv:unclassified/eqm_port:power
 checks-selftest:
 	mkdir -p $(SELFTEST)
 	@status=0; \
@@ -159,6 +175,8 @@ checks-selftest:
 	        LINK_CORNER=SS LINK_SDC=tests/cases/$$case LINK_WORK=$(SELFTEST) LINK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	        LINK_TOP_SPEF=$(subst CORNER,SS,$(FLAT_TOP_SPEF)) LINK_PORT_VIEWS=$(LINK_PORT_VIEWS) \
 	            $(call pnr_script,scripts/check_link_ports.tcl) > $$log 2>&1 || true; \
+	    elif [ $$kind = power ]; then \
+	        python3 scripts/power_classes.py eqm_port $(POWER_SIGNOFF)/eqm_port --table tests/cases/$$case > $$log 2>&1 || true; \
 	    elif [ $$kind = floorplan ]; then \
 	        CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LEFS="$(TOP_MACRO_LEFS)" CHECK_LEVEL=eqm_top CHECK_CONFIG=tests/cases/$$case \
 	            openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1 || true; \
