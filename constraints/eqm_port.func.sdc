@@ -54,8 +54,13 @@ set_input_delay {*}$core -max 444 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # Returned cell data, straight from the top's read tree into the input register
+# The memory's clock-to-output and the read tree put rd_rdata at least 109 ps and rd_rvalid 51 ps
+# after the partition's mean register clock at FF in flat timing (release 1.1). A hold budget of 0
+# made the partition pad these registers against setup, so the budgets keep about half of that.
+# Flat timing checks every partition's arrivals against them.
 set_input_delay {*}$core -max 889 [get_ports {rd_rvalid rd_rdata[*]}]
-set_input_delay {*}$core -min 0 [get_ports {rd_rvalid rd_rdata[*]}]
+set_input_delay {*}$core -min 50 [get_ports {rd_rdata[*]}]
+set_input_delay {*}$core -min 25 [get_ports rd_rvalid]
 
 # Link reads: the request leaves combinationally and the entry returns from the link bank
 set_output_delay {*}$core -max 667 [get_ports {lk_valid lk_addr[*]}]

@@ -1,6 +1,7 @@
 # Flat timing of the top with its four partitions, one mode and one corner a session
 # FLAT_MODE, FLAT_CORNER, FLAT_TOP_NETLIST, FLAT_PORT_NETLIST, FLAT_TOP_SPEF, FLAT_PORT_SPEF, FLAT_ITEMS
-# (any of timing, clocks, slew); FLAT_SDC replaces constraints/eqm_top.MODE.sdc
+# (any of timing, clocks, slew); FLAT_SDC replaces constraints/eqm_top.MODE.sdc and FLAT_PORT_SDC
+# constraints/eqm_port.func.sdc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -28,6 +29,10 @@ foreach name {FLAT_TOP_NETLIST FLAT_PORT_NETLIST FLAT_TOP_SPEF FLAT_PORT_SPEF} {
 }
 if {![file readable $sdc]} {
     give_up "no constraints $sdc"
+}
+set port_sdc [expr {[info exists ::env(FLAT_PORT_SDC)] ? $::env(FLAT_PORT_SDC) : "constraints/eqm_port.func.sdc"}]
+if {$mode eq "func" && "timing" in $items && ![file readable $port_sdc]} {
+    give_up "no partition constraints $port_sdc"
 }
 
 # Libraries of the corner. The memories have a typical view only, which the SDC derates.
@@ -88,6 +93,11 @@ proc source {args} {
     }
     uplevel 1 [list tcl_source {*}$args]
 }
+proc is_sink {pin} {
+    set cell [$pin instance]
+    expr {![get_property $cell is_macro] &&
+        ![llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]}
+}
 set top_sinks {}
 proc top_sinks {clock} {
     global top_sinks partitions
@@ -97,9 +107,7 @@ proc top_sinks {clock} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
-        set cell [$pin instance]
-        if {[lsearch -exact $partitions [lindex [split $name /] 0]] >= 0 || [get_property $cell is_macro] ||
-            [llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+        if {[lsearch -exact $partitions [lindex [split $name /] 0]] >= 0 || ![is_sink $pin]} {
             continue
         }
         set middle [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
@@ -206,6 +214,197 @@ if {"timing" in $items} {
     }
     report_checks -path_delay max -through $boundary -format full_clock_expanded -digits 1
     report_checks -path_delay min -through $boundary -format full_clock_expanded -digits 1
+}
+
+# Hold budgets of the partition's core_clk inputs, which its layout pads against. Its SDC runs in
+# a safe interpreter whose commands only record, so that a budget set in a loop or through a variable
+# is read as the timer reads it. A command beyond the SDC's own and the helper, or a core_clk
+# minimum delay in any other form than the mean register arrival and a list of port names, stops
+# the check.
+if {"timing" in $items && $mode eq "func"} {
+    set budgets {}
+    proc record_budget {line arguments} {
+        global budgets port_sdc
+        set clock ""
+        set reference ""
+        set bounds {}
+        set flags {}
+        set values {}
+        for {set index 0} {$index < [llength $arguments]} {incr index} {
+            set word [lindex $arguments $index]
+            switch -glob -- $word {
+                -clock {set clock [lindex $arguments [incr index]]}
+                -reference_pin {set reference [lindex $arguments [incr index]]}
+                -min - -max {lappend bounds $word}
+                -* {
+                    if {[string is double -strict $word]} {
+                        lappend values $word
+                    } else {
+                        lappend flags $word
+                    }
+                }
+                default {lappend values $word}
+            }
+        }
+        if {![string match $clock core_clk] || $bounds eq "-max"} {
+            return
+        }
+        lassign $values value ports
+        if {$reference ne "mean_register_clock" || [llength $flags] || [llength $values] != 2 ||
+            ![string is double -strict $value] || [llength $ports] != 2 || [lindex $ports 0] ne "get_ports" ||
+            [string match -* [lindex $ports 1]]} {
+            give_up "$port_sdc line $line: unread core_clk minimum delay set_input_delay $arguments"
+        }
+        foreach pattern [lindex $ports 1] {
+            dict lappend budgets $line [list $value $pattern]
+        }
+    }
+    proc read_source {file} {
+        global helper port_sdc
+        if {[file normalize $file] ne $helper} {
+            give_up "$port_sdc sources $file, which the budget check does not follow"
+        }
+    }
+    set reader [interp create -safe]
+    $reader alias record_budget record_budget
+    $reader alias source read_source
+    $reader alias give_up give_up
+    $reader eval {
+        proc at_mean_arrival {clock} {
+            list -clock $clock -reference_pin mean_register_clock
+        }
+        proc get_ports {args} {
+            list get_ports {*}$args
+        }
+        proc get_clocks {args} {
+            lindex $args end
+        }
+        proc set_input_delay {args} {
+            set frame [info frame -1]
+            record_budget [expr {[dict exists $frame line] ? [dict get $frame line] : "?"}] $args
+        }
+        proc unknown {command args} {
+            if {![regexp {^(set|create|get|all)_} $command]} {
+                error "unknown command $command"
+            }
+        }
+    }
+    set channel [open $port_sdc]
+    set text [read $channel]
+    close $channel
+    if {[catch {$reader eval $text} message]} {
+        give_up "$port_sdc: $message"
+    }
+    interp delete $reader
+    if {![llength $budgets]} {
+        give_up "$port_sdc sets no core_clk minimum input delay"
+    }
+
+    # Mean clock arrival of each partition's registers, as top_sinks takes it for the top
+    set middles {}
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set level [lindex [split [get_full_name $pin] /] 0]
+        if {$level in $partitions && [is_sink $pin]} {
+            dict lappend middles $level [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        }
+    }
+
+    # Earliest arrival at each port's loads in the partition against its budget. A load that the
+    # mode holds constant has no arrival, and a port bit that the partition leaves unconnected has no
+    # load. Both are listed and counted, not timed.
+    set details {}
+    set worst {}
+    set timed 0
+    set held 0
+    set open 0
+    foreach partition $partitions {
+        if {![dict exists $middles $partition]} {
+            give_up "no core_clk register in $partition"
+        }
+        set own [dict get $middles $partition]
+        set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+        lappend details [format "  budget %s mean core_clk register arrival %s ps over %d pins" $partition [ps $mean] [llength $own]]
+        dict for {line entries} $budgets {
+            set line_worst {}
+            set line_held {}
+            set line_open {}
+            foreach entry $entries {
+                lassign $entry value pattern
+                set ports [get_pins -quiet $partition/$pattern]
+                if {![llength $ports]} {
+                    give_up "$port_sdc line $line: $pattern is no port of $partition"
+                }
+                foreach port $ports {
+                    set name [get_full_name $port]
+                    if {[get_property $port direction] ne "input"} {
+                        give_up "$port_sdc line $line: $name is no input"
+                    }
+                    set net [get_nets -quiet $name]
+                    if {![llength $net]} {
+                        give_up "no net $name inside $partition"
+                    }
+                    set connected [get_pins -quiet -of_objects $net]
+                    if {![llength $connected]} {
+                        incr open
+                        lappend line_open $name
+                        continue
+                    }
+                    set loads [lmap pin $connected {
+                        expr {[get_property $pin direction] eq "input" && [string first $partition/ [get_full_name $pin]] == 0 ? $pin : [continue]}
+                    }]
+                    if {![llength $loads]} {
+                        give_up "$name drives no cell of $partition"
+                    }
+                    set earliest {}
+                    foreach pin $loads {
+                        foreach edge {rise fall} {
+                            set arrival [get_property $pin arrival_min_$edge]
+                            if {[string is double -strict $arrival] && abs($arrival) < 1e29} {
+                                lappend earliest [list [expr {$arrival - $mean}] [get_full_name $pin]]
+                            } elseif {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+                                give_up "no $edge arrival at [get_full_name $pin], which is not held constant"
+                            }
+                        }
+                    }
+                    if {![llength $earliest]} {
+                        incr held
+                        lappend line_held [list $name [get_full_name [lindex $loads 0]] [sta::pin_sim_logic_value [lindex $loads 0]] $value]
+                        continue
+                    }
+                    incr timed
+                    lassign [lindex [lsort -real -index 0 $earliest] 0] arrival pin
+                    set candidate [list [expr {$arrival - $value}] $arrival $value $name $pin]
+                    if {![llength $line_worst] || [lindex $candidate 0] < [lindex $line_worst 0]} {
+                        set line_worst $candidate
+                    }
+                }
+            }
+            if {[llength $line_worst]} {
+                lassign $line_worst margin arrival value name pin
+                lappend details [format "  budget %s %s min %s earliest %s margin %s (%s, line %s)" \
+                    $partition [string range $name [string length $partition/] end] [ps $value] [ps $arrival] [ps $margin] $pin $line]
+                if {![llength $worst] || $margin < [lindex $worst 0]} {
+                    set worst $line_worst
+                }
+            }
+            if {[llength $line_held]} {
+                lassign [lindex $line_held 0] name pin logic value
+                lappend details [format "  budget %s %s min %s held at %s in this mode, %d not timed (%s, line %s)" \
+                    $partition [string range $name [string length $partition/] end] [ps $value] $logic [llength $line_held] $pin $line]
+            }
+            if {[llength $line_open]} {
+                lappend details [format "  budget %s %s unconnected in the partition, %d not timed (line %s)" \
+                    $partition [string range [lindex $line_open 0] [string length $partition/] end] [llength $line_open] $line]
+            }
+        }
+    }
+    if {![llength $worst]} {
+        give_up "no port with a budget in $port_sdc has an arrival"
+    }
+    lassign $worst margin arrival value name pin
+    result input_budget/$mode/$corner [expr {$margin >= 0}] \
+        "worst margin [ps $margin] ps at $name (min [ps $value], earliest [ps $arrival] ps after its partition's mean core_clk register arrival), $timed ports timed, $held held constant and $open unconnected at [llength $partitions] partitions, budgets of $port_sdc lines [join [dict keys $budgets] {, }]"
+    puts [join $details "\n"]
 }
 
 if {"clocks" in $items} {

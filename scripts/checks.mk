@@ -35,7 +35,7 @@ endef
 
 # $(call collect,LOGS,REPORT): the verdict lines of the logs, failing on any FAIL
 define collect
-	@grep -hE '^(PASS|FAIL|NONE) |^  (setup|hold) ' $(1) > $(2) || true
+	@grep -hE '^(PASS|FAIL|NONE) |^  (setup|hold|budget) ' $(1) > $(2) || true
 	@grep -hE '^(PASS|FAIL|NONE) ' $(1) | cut -c1-200
 	@test -s $(2) || { echo "$(2): no verdict lines"; exit 1; }
 	@! grep -q '^FAIL' $(2)
@@ -44,7 +44,8 @@ endef
 .PHONY: checks check-flat check-clocks check-cells check-floorplan checks-selftest
 check-flat check-clocks check-cells check-floorplan checks checks-selftest: THREADS = $(CHECK_THREADS)
 
-# Setup and hold of both modes at every corner, and the worst paths across a partition's boundary
+# Setup and hold of both modes at every corner, the worst paths across a partition's boundary, and
+# in the functional mode the partition's hold budgets on its core_clk inputs
 check-flat:
 	mkdir -p $(CHECKS)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
@@ -159,7 +160,7 @@ CHECKS_CASES := cells_hold_heavy.def:hold_buffers/eqm_port/SS:cells cells_slvt_h
     top_config_wide_gap.mk:outline:floorplan eqm_top.func.hold_break.sdc:hold/func/SS:flat \
     eqm_top.func.late_clock.sdc:insertion/core_clk/SS:flat eqm_top.func.slew_limit.sdc:clock_slew/func/SS:flat \
     eqm_port.shift.scan_en_low.sdc:scan_d/eqm_port:scan_d eqm_top.shift.link_short.sdc:link_budget/ilk_rx_clk0/SS:link \
-    power_no_class.tsv:unclassified/eqm_port:power
+    power_no_class.tsv:unclassified/eqm_port:power eqm_port.func.rdata_budget.sdc:input_budget/func/SS:budget
 checks-selftest:
 	mkdir -p $(SELFTEST)
 	@status=0; \
@@ -175,6 +176,11 @@ checks-selftest:
 	        LINK_CORNER=SS LINK_SDC=tests/cases/$$case LINK_WORK=$(SELFTEST) LINK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	        LINK_TOP_SPEF=$(subst CORNER,SS,$(FLAT_TOP_SPEF)) LINK_PORT_VIEWS=$(LINK_PORT_VIEWS) \
 	            $(call pnr_script,scripts/check_link_ports.tcl) > $$log 2>&1 || true; \
+	    elif [ $$kind = budget ]; then \
+	        FLAT_MODE=func FLAT_CORNER=SS FLAT_ITEMS=timing FLAT_SDC=constraints/eqm_top.func.sdc FLAT_PORT_SDC=tests/cases/$$case \
+	        FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+	        FLAT_TOP_SPEF=$(subst CORNER,SS,$(FLAT_TOP_SPEF)) FLAT_PORT_SPEF=$(subst CORNER,SS,$(FLAT_PORT_SPEF)) \
+	            $(call pnr_script,scripts/check_flat.tcl) > $$log 2>&1 || true; \
 	    elif [ $$kind = power ]; then \
 	        python3 scripts/power_classes.py eqm_port $(POWER_SIGNOFF)/eqm_port --table tests/cases/$$case > $$log 2>&1 || true; \
 	    elif [ $$kind = floorplan ]; then \

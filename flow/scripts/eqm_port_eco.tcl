@@ -40,7 +40,7 @@ if {$mode eq "shift"} {
         set_max_delay 1111 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     }
 
-    # The core ports have the same hold budgets in both modes, and the functional rounds pad them
+    # The functional rounds repair the core ports against their functional hold budgets
     set_false_path -hold -from $core_inputs
     set_false_path -hold -to $core_outputs
 }
