@@ -260,6 +260,7 @@ $(PORT_VIEWS)/eqm_port.lef: $(PORT_VIEWS)/eqm_port_SS.lib
 TOP_EARLY_INPUT ?= $(TOP_NET)
 include flow/eqm_top/top.mk
 include scripts/checks.mk
+include scripts/hold.mk
 include tb/gate/gate.mk
 include scripts/handoff.mk
 include scripts/reset_bench.mk
