@@ -52,4 +52,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export SCAN_RESTITCH_TCL = $(FLOW_DIR)/scripts/scan_restitch.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -1,8 +1,9 @@
 # Timing repair after the clock tree, against port budgets taken from the built tree
 
-# Scan chains again, now by clock leaf
-set scan_order leaf
-source [file join [file dirname [info script]] scan_stitch.tcl]
+# Scan chains again, by clock leaf. The new hops missed the placement's buffering of long wires.
+source $::env(SCAN_RESTITCH_TCL)
+estimate_parasitics -placement
+repair_design_helper
 
 # The wires go first, because the port budgets take the mean clock arrival that they give
 estimate_parasitics -placement

@@ -1,40 +1,9 @@
-# Scan stitching by location after the first global placement, and again by clock leaf after the
-# clock tree when the caller sets scan_order to leaf
+# Scan stitching by location after the first global placement
 # SCAN_CHAINS gives each clock domain its chains (core_clk:0-14), or several domains chains that they
 # share in that order (ilk_tx_clk,ilk_rx_clk:15). SCAN_SYNC_FIRST names the synchronizer first
 # stages, which may not end a chain.
 
 set block [ord::get_db_block]
-if {![info exists scan_order]} {
-    set scan_order location
-}
-
-# Chains of the placement come apart before the leaf order
-if {$scan_order eq "leaf"} {
-    set lockups_placed {}
-    foreach inst [$block getInsts] {
-        if {[string match scan_lockup_* [$inst getName]]} {
-            lappend lockups_placed $inst
-        }
-    }
-    foreach inst $lockups_placed {
-        set q [[$inst findITerm Q] getNet]
-        odb::dbInst_destroy $inst
-        if {$q ne "NULL"} {
-            odb::dbNet_destroy $q
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            [$inst findITerm SI] disconnect
-        }
-    }
-    foreach port [$block getBTerms] {
-        if {[string match {scan_out\[*} [$port getName]] && [$port getNet] ne "NULL"} {
-            $port disconnect
-        }
-    }
-}
 
 # The port that clocks a flop, through clock gates and buffers
 proc clock_root {iterm} {
@@ -125,60 +94,6 @@ proc is_sync_first {inst patterns} {
 # Serpentine order over bands of 20 rows, west to east and back, domain by domain, then cut
 # into chains of equal length
 set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-
-# Leaf order
-# A hop between flops under two clock leaves sees the derate on both leaves' own branches, which
-# costs about 20 ps of hold at FF that a hop under one leaf does not pay. The flops under each leaf
-# follow one another, nearest first, and the leaves follow their centres' serpentine over bands
-# of 40 rows.
-set leaf_band [expr {2 * $band}]
-proc leaf_order {insts band} {
-    set leaves {}
-    foreach inst $insts {
-        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    set keyed {}
-    dict for {leaf members} $leaves {
-        set sum_x 0
-        set sum_y 0
-        foreach inst $members {
-            lassign [$inst getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {$sum_x / [llength $members]}]
-        set row [expr {$sum_y / [llength $members] / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
-    }
-    set ordered {}
-    set last_x 0
-    set last_y 0
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-        set left [lsort -command compare_names [dict get $leaves [lindex $item 2]]]
-        while {[llength $left]} {
-            set best 0
-            set best_distance -1
-            set index 0
-            foreach inst $left {
-                lassign [$inst getLocation] x y
-                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-                incr index
-            }
-            set inst [lindex $left $best]
-            set left [lreplace $left $best $best]
-            lassign [$inst getLocation] last_x last_y
-            lappend ordered $inst
-        }
-    }
-    return $ordered
-}
-proc compare_names {a b} {
-    string compare [$a getName] [$b getName]
-}
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain\tposition\tclock\tinstance"
@@ -187,21 +102,13 @@ set lockups 0
 dict for {clocks chains} $groups {
     set ordered {}
     foreach clock $clocks {
-        foreach inst [dict get $domains $clock] {
-            incr first_stages [is_sync_first $inst $sync_first]
-        }
-        if {$scan_order eq "leaf"} {
-            foreach inst [leaf_order [dict get $domains $clock] $leaf_band] {
-                lappend ordered [list $clock $inst]
-            }
-            continue
-        }
         set keyed {}
         foreach inst [dict get $domains $clock] {
             lassign [$inst getLocation] x y
             set row [expr {$y / $band}]
             set along [expr {$row % 2 ? -$x : $x}]
             lappend keyed [list $row $along $inst]
+            incr first_stages [is_sync_first $inst $sync_first]
         }
         foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
             lappend ordered [list $clock [lindex $item 2]]
@@ -282,9 +189,6 @@ dict for {clocks chains} $groups {
             $scan_out disconnect
             if {![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
                 set tie [[lindex [$tied getITerms] 0] getInst]
-                if {![string match TIE* [[$tie getMaster] getName]]} {
-                    error "scan stitch: scan_out\[$chain\] is driven by [$tie getName], not by a tie"
-                }
                 odb::dbInst_destroy $tie
                 odb::dbNet_destroy $tied
             }
