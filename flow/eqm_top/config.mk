@@ -79,6 +79,7 @@ export CTS_ARGS = -repair_clock_nets -max_skew 50
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/eqm_top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/eqm_top_post_cts.tcl
+export SCAN_RESTITCH_TCL = $(FLOW_DIR)/scripts/scan_restitch.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Global route

@@ -21,7 +21,7 @@ top_report = REPORT_ODB=$(1) REPORT_MODE=$(2) REPORT_CORNER=$(3) PORT_VIEWS=$(TO
 TOP_PLACE_SCRIPTS = flow/scripts/eqm_top_outline.tcl flow/scripts/scan_swap.tcl \
     flow/scripts/eqm_top_macros.tcl flow/scripts/eqm_top_regions.tcl flow/scripts/eqm_top_pdn.tcl \
     flow/scripts/eqm_top_pins.tcl flow/scripts/scan_stitch.tcl
-TOP_CTS_SCRIPTS = flow/scripts/eqm_top_pre_cts.tcl flow/scripts/eqm_top_post_cts.tcl
+TOP_CTS_SCRIPTS = flow/scripts/eqm_top_pre_cts.tcl flow/scripts/eqm_top_post_cts.tcl flow/scripts/scan_restitch.tcl
 TOP_FINAL_SCRIPTS = flow/scripts/eqm_top_eco.tcl flow/scripts/pre_final_report.tcl flow/scripts/eqm_top_spef.tcl
 
 # $(call top_clean,STAGES) removes the flow's results, logs and reports from those stages on

@@ -267,6 +267,10 @@ dict for {memory pins} $memories {
     puts [format "eqm_top post-CTS: %s has %d delay buffers, %.1f ps at FF, %.1f ps at SS" [$memory getName] \
         $added [corner_arrival [lindex $pins 0] fast] [corner_arrival [lindex $pins 0] slow]]
 }
+
+# Scan chains again, by clock leaf
+source $::env(SCAN_RESTITCH_TCL)
+
 global_connect
 detailed_placement
 
