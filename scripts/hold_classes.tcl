@@ -152,8 +152,25 @@ proc ps {value} {
 
 # Delay that a hold cell adds, A to Y on the early arrivals
 proc cell_delay {inst} {
-    set input [early_arrival [sta_pin [$inst findITerm A]]]
-    set output [early_arrival [sta_pin [$inst findITerm Y]]]
+    set input_pin [sta_pin [$inst findITerm A]]
+    set output_pin [sta_pin [$inst findITerm Y]]
+    set input [early_arrival $input_pin]
+    set output [early_arrival $output_pin]
+    if {$input ne "" && $output ne ""} {
+        return [expr {$output - $input}]
+    }
+
+    # A path from an input delay on a reference pin has arrivals in its points only
+    set paths [find_timing_paths -through $output_pin -path_delay min]
+    if {![llength $paths]} {
+        return ""
+    }
+    set times {}
+    foreach point [get_property [lindex $paths 0] points] {
+        dict set times [get_full_name [get_property $point pin]] [finite [get_property $point arrival]]
+    }
+    set input [expr {[dict exists $times [get_full_name $input_pin]] ? [dict get $times [get_full_name $input_pin]] : ""}]
+    set output [expr {[dict exists $times [get_full_name $output_pin]] ? [dict get $times [get_full_name $output_pin]] : ""}]
     if {$input eq "" || $output eq ""} {
         return ""
     }
