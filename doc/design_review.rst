@@ -334,13 +334,28 @@ An entry names only what its run checks, and says what was not run or not read.
        any other burst, and it sets SOP on a burst that would continue a packet on a channel that is
        not open. The record follows the wire rather than the writes into the FIFO, because lines in
        the FIFO are lost at the reset. The specification gives the scheme and the cases under Resets.
-     - Closed in release 1.1. link_reset,tx_reset drives both cases, many channels at once, XOFF
-       before the closing, a second TX reset during the closings, a TX reset overlapping a core
-       reset and a stopped link clock through the ports on link 0 and one other link, each case
-       failing on release 1.0's RTL. The reset bench's closing_sweep asserts the TX reset in every
+     - Closed in release 1.1. link_reset,tx_reset drives both cases, all 40 channels open at once,
+       channels 40 to 63, XOFF before the closing, a second TX reset during the closings, a TX reset
+       overlapping a core reset and a stopped link clock through the ports, several of them on all
+       four links, each case failing on release 1.0's RTL. The reset bench's closing_sweep asserts the TX reset in every
        core cycle from the last burst's release to 32 cycles later, and a second reset in each link
        cycle around a closing burst. The TX reset model of ``make model`` checks the scheme with
        eight rule-breaking variants.
+
+       On release 1.0's RTL (``ed0f669``) under the release 1.1 testbench every case fails. In the
+       runs of 2026-12-25 (R4-1) each case ran alone, as ``make sim-rtl SIM_RTL=<ed0f669>/rtl
+       TEST=link_reset,tx_reset SEED=1 SIM_PLUSARGS=+case=NAME``, and its first failing line after
+       the link_reset steps was::
+
+           last_burst    BENCH FAIL at 15021.235 ns: link 0: line with header 56 before the closing bursts of channels 5
+           first_burst   BENCH FAIL at 14940.697 ns: link 0: burst with SOP 0 on channel 7, which has no packet open at the receiver
+           many          BENCH FAIL at 18133.639 ns: link 0: line with header 56 before the closing bursts of channels 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39
+           upper         BENCH FAIL at 17619.235 ns: link 0: line with header 56 before the closing bursts of channels 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63
+           xoff          BENCH FAIL at 16120.003 ns: link 3: no closing burst 61 link cycles after the reset, with channels 8 11 12 15 16 19 20 open
+           second        BENCH FAIL at 15610.981 ns: link 0: line with header 56 before the closing bursts of channels 0 1 4 5 8 9 12
+           core_overlap  BENCH FAIL at 16517.683 ns: link 0: line with header 56 before the closing bursts of channels 26 27 30 31
+           stopped_tx    BENCH FAIL at 16037.053 ns: link 0: line with header 56 before the closing bursts of channels 32 33 36 37
+           stopped_core  BENCH FAIL at 16078.367 ns: link 1: no closing burst 1 link cycles after the reset, with channels 32 33 36 37 open
    * - R3-4
      - The spine is 30 um wide and holds 468 M7 tracks, fewer than the 544 bits and the clock planned
        on M7 there. The dn_clk pin is on the north edge, so the clock trunk to stage 2 and the output
@@ -426,6 +441,24 @@ An entry names only what its run checks, and says what was not run or not read.
      - minor
      - The specification gives the minimum quantum for full rate, 32 bytes for 256-byte bursts.
      - Specified under Deficit round robin, as a derivation. No run measures the rate of a channel alone with a quantum under 32 bytes.
+   * - R4-1
+     - The release 1.1 note (Tests) and R3-3 say that every directed case of link_reset,tx_reset
+       fails on release 1.0's RTL, but no record quoted a failing line, so no shown run supported the
+       claim.
+     - minor
+     - Each case was run on release 1.0's RTL, and its first failing line is quoted in R3-3.
+     - Closed by the runs of 2026-12-25 of ``make sim-rtl`` in a checkout of ``47c3855``, whose
+       testbench is that of ``13378b0``, with SIM_RTL set to the rtl folder of ``ed0f669``. All nine
+       cases fail. core_overlap fails only at its last step, a TX reset alone after the core reset
+       (2 errors). Its overlapping TX and core resets pass on 1.0's RTL, because the case expects no
+       closing burst after a core reset and 1.0 sends none. The one run with every case
+       (``TEST=link_reset,tx_reset SEED=1``) ends in ``BENCH FAIL: 241 errors``, but its first failing
+       line (1124.279 ns) comes from the TX reset of link 1 in the link_reset steps, and the testbench
+       prints only the first 60, which end inside upper. Each case was therefore run alone with
+       ``SIM_PLUSARGS=+case=NAME``. The link_reset steps run first in every such run and give the same
+       11 failing lines there as in a run with ``+case=none``, which selects no case, so the line
+       quoted is the first after them. make sim-rtl then exited with 0 on a failing run, and the
+       verdict was read from the log's last line. It now fails unless the log holds BENCH PASS.
 
 Protocol model counterexamples
 ==============================

@@ -1162,6 +1162,12 @@ Every flop but the reset synchronizers' DFFASRHQNx1 is a scan flop. Each level h
 at most about 1,000 flops, grouped by clock domain, with a lockup latch where a chain changes domain.
 No chain ends on a synchronizer's first stage. Chains are stitched in the layout, and the RTL leaves
 the scan ports open (a partition's scan_out and the top's own scan_out[7:0] are tied to 0 there).
+The layout stitches each level twice. After the first global placement the chains follow a
+serpentine over the flops' places, which the placement checks read. After the clock tree they are
+stitched again with the same lengths and domains, but with the flops under each clock leaf in a row,
+nearest first, and the leaves in a serpentine of their centres. A hop between two leaves sees the
+derate on both leaves' own branches, which costs about 20 ps of hold at FF, while a hop under one
+leaf does not. The final chain report is the second one.
 
 .. list-table::
    :header-rows: 1
@@ -1398,8 +1404,14 @@ timing arcs and the partition budgets for it itself.
        partition's side is about 11 gates deep from the link return register
 
 The partition's share is what is left of the period after the top's share and the 30 ps of setup
-uncertainty. Every core-side minimum delay is 0, because a top register's clock-to-output alone covers
-the 10 ps of hold uncertainty, and the partition pads its own short paths.
+uncertainty. The core-side minimum delays are 0, because a top register's clock-to-output alone
+covers the 10 ps of hold uncertainty, and the partition pads its own short paths. The returned data
+are the exception. rd_rdata and rd_rvalid come from a memory's read through the top's read tree, and
+flat timing of release 1.1 put their earliest arrival at FF 109 ps and 51 ps after the partition's
+mean register clock. With a minimum of 0 the partition padded about 150 of its returned-data
+registers against their setup, so their minimum delays are 50 ps and 25 ps, about half of what was
+measured. Flat timing holds every partition input's earliest arrival to its minimum delay (make
+check-flat, item input_budget).
 
 On the link side the top's wire from its port to the partition pin and its clock wire to the
 partition's clock pin are each taken as at most 60 ps, since the partition abuts the die edge.
