@@ -1163,11 +1163,11 @@ at most about 1,000 flops, grouped by clock domain, with a lockup latch where a 
 No chain ends on a synchronizer's first stage. Chains are stitched in the layout, and the RTL leaves
 the scan ports open (a partition's scan_out and the top's own scan_out[7:0] are tied to 0 there).
 The layout stitches each level twice. After the first global placement the chains follow a
-serpentine over the flops' places, which the placement checks read. After the clock tree they are
-stitched again with the same lengths and domains, but with the flops under each clock leaf in a row,
-nearest first, and the leaves in a serpentine of their centres. A hop between two leaves sees the
-derate on both leaves' own branches, which costs about 20 ps of hold at FF, while a hop under one
-leaf does not. The final chain report is the second one.
+serpentine over the flops' places, which the placement checks read. After the clock tree each chain
+keeps its flops, its first and last flop and its lockup latch, and the flops between them are
+stitched again with those under one clock leaf in a row, nearest first. A hop between two leaves
+sees the derate on both leaves' own branches, which costs about 20 ps of hold at FF, while a hop
+under one leaf does not. The final chain report is the second one.
 
 .. list-table::
    :header-rows: 1
