@@ -41,17 +41,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Commit messages, register access and request handshakes, registered at both ends
+# The top's registers may see the edge before this partition's mean: in flat timing at FF,
+# enq_channel[2] reached u_port1 10.1 ps and core_rst_n 6.9 ps before it (run top-24). These inputs
+# and the core reset are held from 25 ps before the mean.
 set core_inputs [get_ports {enq_valid enq_channel[*] enq_first[*] enq_cells[*] enq_bytes[*] enq_error
     rd_ready fr_ready reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$core -max 667 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -min -25 $core_inputs
 set core_outputs [get_ports {enq_full[*] rd_valid rd_addr[*] rd_free fr_valid fr_addr[*] reg_rvalid reg_rdata[*]}]
 set_output_delay {*}$core -max 667 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Core reset from the top's synchronizer
 set_input_delay {*}$core -max 444 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$core -min -25 [get_ports core_rst_n]
 
 # Returned cell data, straight from the top's read tree into the input register
 # The memory's clock-to-output and the read tree put rd_rdata at least 109 ps and rd_rvalid 51 ps

@@ -1404,14 +1404,18 @@ timing arcs and the partition budgets for it itself.
        partition's side is about 11 gates deep from the link return register
 
 The partition's share is what is left of the period after the top's share and the 30 ps of setup
-uncertainty. The core-side minimum delays are 0, because a top register's clock-to-output alone
-covers the 10 ps of hold uncertainty, and the partition pads its own short paths. The returned data
-are the exception. rd_rdata and rd_rvalid come from a memory's read through the top's read tree, and
-flat timing of release 1.1 put their earliest arrival at FF 109 ps and 51 ps after the partition's
-mean register clock. With a minimum of 0 the partition padded about 150 of its returned-data
-registers against their setup, so their minimum delays are 50 ps and 25 ps, about half of what was
-measured. Flat timing holds every partition input's earliest arrival to its minimum delay (make
-check-flat, item input_budget).
+uncertainty. The minimum delays were first set to 0, on the view that a top register's
+clock-to-output alone covers the 10 ps of hold uncertainty and that the partition pads its own short
+paths. Flat timing showed both sides of that to be wrong by some picoseconds. The top's registers
+can see the edge before a partition's mean, and in run top-24 enq_channel[2] reached u_port1 10.1 ps
+and core_rst_n 6.9 ps before it at FF (0.3 ps in release 1.1). The registered core inputs and the
+core reset are therefore held from 25 ps before the mean. The returned data go the other way.
+rd_rdata and rd_rvalid come from a memory's read through the top's read tree, and flat timing of
+release 1.1 put their earliest arrival at FF 109 ps and 51 ps after the partition's mean register
+clock. With a minimum of 0 the partition padded about 150 of its returned-data registers against
+their setup, so their minimum delays are 50 ps and 25 ps, about half of what was measured. The link
+return ports keep a minimum of 0, with at least 23 ps to spare in the same runs. Flat timing holds
+every partition input's earliest arrival to its minimum delay (make check-flat, item input_budget).
 
 On the link side the top's wire from its port to the partition pin and its clock wire to the
 partition's clock pin are each taken as at most 60 ps, since the partition abuts the die edge.
