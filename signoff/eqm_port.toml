@@ -16,11 +16,13 @@ name = "shift"
 sdc = ["constraints/eqm_port.shift.sdc"]
 
 # Port budgets of the partition, shares of the top's cycle (the specification's integration notes).
-# Functional mode: core interface against the mean clock arrival, link side against its own clocks
+# Functional mode: core interface against the mean clock arrival, link side against its own clocks.
+# The minimum delays of the core inputs follow flat timing (the specification, Partition port
+# budgets), and make check-flat holds every partition's arrivals to them.
 [[timing.port]]
 name = "enq_*"
 modes = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [-0.025, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -28,7 +30,7 @@ load_ff = 5
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [-0.025, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -36,7 +38,7 @@ load_ff = 5
 [[timing.port]]
 name = "fr_*"
 modes = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [-0.025, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -44,21 +46,21 @@ load_ff = 5
 [[timing.port]]
 name = "rd_rvalid"
 modes = ["func"]
-input_ns = [0.0, 0.889]
+input_ns = [0.025, 0.889]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rd_rdata*"
 modes = ["func"]
-input_ns = [0.0, 0.889]
+input_ns = [0.050, 0.889]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [-0.025, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -80,7 +82,7 @@ load_ff = 5
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [-0.025, 0.444]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
