@@ -270,6 +270,8 @@ def classify(level, record, chains, groups):
         return f"memory inputs, {record['endpoint_cell']} {pin}"
     if start_cell == "port":
         group = port_group(level, start)
+        if kind == "partition" and group == "scan_in":
+            return "partition scan_in pins from the top's scan_in ports"
         if group is None or group in ("scan_in", "scan_out", "tx"):
             return None
         if kind == "partition":
