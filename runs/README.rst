@@ -43,6 +43,15 @@ port-15  as port-14, a pad for each 6 ps of hold       routed (final-port),     
          missed (3313d67)                              sign-off slack passed
 port-16  release 1.1 (13378b0), clean checkout,        routed (final-port), whole    +5.4      0          +6.5 (func)            not read  0 (router)  11,182 (66%)
          8 threads                                     sign-off and release PASS
+port-17  port-16, all scan flops stitched again by     routed (final-port),          +3.1      0          +3.4 (func)            not read  0 (router)  not read
+         clock leaf after the tree (641f8b5)           sign-off slack only
+port-18  as port-17, rd_rdata and rd_rvalid hold       routed (final-port),          +50.2     0          +14.7 (func)           not read  0 (router)  10,583 (63%)
+         budgets 50 and 25 ps (6a8efd4)                sign-off slack only
+port-19  as port-18, long new hops buffered            routed (final-port)           not run   not run    not run                not read  0 (router)  10,576 (63%)
+port-20  chains stitched again within each chain,      routed (final-port),          +46.3     0          +11.1 (func)           not read  0 (router)  10,628 (63%)
+         ends kept (8d00050)                           sign-off slack only
+port-21  as port-20, core inputs held from -25 ps      routed (final-port), ECO's    +45.8     0          +11.2 (func)           not read  0 (router)  10,643 (63%)
+         (40b1277)                                     own figures (SS, FF)
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -100,6 +109,13 @@ top-19  port-15's views, BUFx16f branches and the     GDS; sign-off slack passed
         FF delay step (87659b3), 8 threads
 top-20  release 1.1 (13378b0), clean checkout,        GDS; whole sign-off and       +62.0     0          +11.9      not read    0           6,365
         port-16's views, 8 threads                    release PASS
+top-21  port-18's views, top's chains stitched        GDS; sign-off slack only,     +39.1     0          +5.3       not read    0           not read
+        again by leaf, scan_out ports cut             scan shift failed
+top-22  as top-21, partitions' scan ports kept        GDS; sign-off slack only      +18.6     0          +5.1       not read    0           6,399
+top-23  as top-22, barred cells kept out of the       GDS; sign-off slack only      +13.8     0          +6.6       not read    0           6,477
+        routed ECO (not kept)
+top-24  port-20's views, chains stitched again        GDS; sign-off slack only      +65.0     0          +9.1       not read    0           6,336
+        within each chain (7f6e392), 8 threads
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -109,7 +125,8 @@ allocation, read-bus and pass-through figures. "Top placement on the partition's
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
 round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and top-15, and
 "Release 1.0" covers port-12 and top-16, and "Release 1.1" covers port-13 to port-16 and top-17
-to top-20.
+to top-20. "Hold cell recovery" covers port-17 to port-21 and top-21 to top-24, and "Hold cells of
+release 1.1 by the check that they serve" classifies release 1.1's hold cells.
 
 Runs of the testbench
 =====================

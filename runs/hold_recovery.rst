@@ -1,0 +1,125 @@
+Hold cell recovery: scan order by clock leaf and the returned data's hold budgets
+=================================================================================
+
+Release 1.1 carried 8,989 hold buffers in the partition (733.9 um2, 6.56% of its cell area) and
+1,159 hold buffers and 1,743 delay cells at the top (199.6 um2). ``make hold-classes`` attributes
+each of them to the check that it serves (runs/hold_classes_1.1.rst). Two classes held 93% of the
+partition's: scan hops between flops under different clock gates or leaves (8,138 buffers, 662.9
+um2) and the returned-data registers behind rd_rdata (590 buffers, 48.4 um2). This record covers runs
+port-17 to port-20 and top-21 to top-24, all at 8 threads. Figures are the cell share check's
+(``scripts/check_cells.tcl``) and the sign-off's slack check (``signoff run ... --only
+slack,electrical``) on each routed layout.
+
+Scan hops
+---------
+
+The chains were cut from a serpentine over the first global placement, which crosses clock leaves
+at random: 9,937 of the partition's 13,951 hops joined flops under two leaves. Such a hop sees the
+5% derate on both leaves' own branches, which the pessimism removal cannot take back, and the
+classification put its hold at FF about 20 ps below that of a hop under one leaf. The clock tree's
+repair, with its 15 ps margin on estimated wires, then buffered 6,705 endpoints, most of them SI
+pins.
+
+Port-17 stitched every chain afresh after the clock tree, over all flops of a domain in leaf order.
+The clock tree stage found 697 endpoints short of hold, and the routed partition held 1,348 hold
+buffers (112.0 um2). The new chains ended up to 234 um from their scan_out pins, and the partition's
+clock-to-scan_out arcs came out up to 190 ps slower than release 1.1's. At the top this held the
+routed repair on scan_out[40] (top-22). Port-19 added the placement's long-wire repair on the new
+hops, which did not shorten those arcs (1,064 ps for scan_out[0] at SS against 690 ps in release
+1.1).
+
+Port-20 keeps what the placement stitched, each chain's flops, its first and last flop and the
+lockup latch with its neighbours, and orders only the flops between them by clock leaf, nearest
+first (``flow/scripts/scan_restitch.tcl``). 1,511 hops still cross leaves, because a chain's band
+of rows is thinner than a leaf's cluster, and the partition holds 1,516 hold buffers. Every chain's
+end flops lie where they did in release 1.1, and the views' scan port arcs are release 1.1's.
+
+Returned data
+-------------
+
+rd_rdata and rd_rvalid had a hold budget of 0 ps. Flat timing of release 1.1 at FF puts their
+earliest arrival 109 ps and 51 ps after the partition's mean register clock, so the padding rounds
+had given about 150 returned-data registers hold buffers and SLVT pads at the cost of their setup.
+Port-18 took budgets of 50 ps and 25 ps. The routed ECO then had nothing left to pad, and the worst
+setup at SS moved from the returned-data registers (+5.4 ps) to +50.2 ps. ``make check-flat`` now
+holds every partition input's earliest arrival to its budget (item input_budget).
+
+==========================  ============  ============  ============  ============  ============
+Partition                   1.1 (port-16) port-17       port-18       port-19       port-20
+==========================  ============  ============  ============  ============  ============
+scan order after the tree   location      all flops     all flops     all flops,    within each
+                                          by leaf       by leaf       wires buffered chain
+rd_rdata, rd_rvalid budget  0, 0          0, 0          50, 25        50, 25        50, 25
+hold buffers                8,989         1,348         750           774           1,516
+hold buffer area            733.9 um2     112.0 um2     61.9 um2      64.1 um2      124.9 um2
+share of cell area          6.56%         1.06%         0.59%         0.61%         1.18%
+logic cells                 74,858        67,522        66,829        66,787        67,449
+cell area                   11,193.7 um2  10,595.9 um2  10,519.9 um2  10,513.4 um2  10,564.8 um2
+setup at SS                 +5.4 ps       +3.1 ps       +50.2 ps      not run       +46.3 ps
+hold at FF                  +6.5 ps       +3.4 ps       +14.7 ps      not run       +11.1 ps
+==========================  ============  ============  ============  ============  ============
+
+Port-18's LEF abstract was byte for byte release 1.1's. The scan shift simulation passed on all 16
+chains of port-17 and port-20.
+
+The top
+-------
+
+Top-21 took port-18's views and stitched the top's own chains again in leaf order, and its first
+unstitch cut every scan_out port, the partitions' pass-through chains among them: the scan shift
+simulation failed on 64 of 72 chains. Top-22 touches only the top's own ports, and its 72 chains
+pass. Its worst setup at SS (+18.6 ps) ran from u_port0's lk_addr[10] into u_link_bank1's address
+through two delay cells, one of 110 ps at SS, which the routed repair had left because it stalled on
+scan_out[40] behind the partition's slower scan port arc. Top-23 tried the cause of those delay
+cells: the top's ECO runs in the flow's fill stage, which reads the libraries without the barred
+cells, so it picks the kit's HB cells that no other stage may use. With them barred the repair put in
+2,441 hold buffers (203.2 um2), more area than release 1.1's 199.6 um2, and setup fell to +13.8 ps,
+so the change was taken back. The delay cells stay, and the finding is listed as open.
+
+Top-24 took port-20's views, whose scan port arcs are release 1.1's, and the top's chains stitched
+within each chain (180 of its 1,598 hops still cross leaves). The routed repair then reached +70.0
+ps on its own extraction, and the sign-off's slack check gave setup +65.0 ps at SS and hold +9.1 ps
+at FF, with 574 hold buffers and 1,336 delay cells (132.7 um2). The scan shift simulation passed on
+all 72 chains.
+
+======================  ============  ============  ============  ============  ============
+Top                     1.1 (top-20)  top-21        top-22        top-23        top-24
+======================  ============  ============  ============  ============  ============
+partition views         port-16       port-18       port-18       port-18       port-20
+hold buffers            1,159         699           687           2,441         574
+delay cells             1,743         1,166         1,437         0             1,336
+hold cell area          199.6 um2     132.2 um2     146.7 um2     203.2 um2     132.7 um2
+share of cell area      3.14%         2.07%         2.29%         3.14%         2.09%
+setup at SS             +62.0 ps      +39.1 ps      +18.6 ps      +13.8 ps      +65.0 ps
+hold at FF              +11.9 ps      +5.3 ps       +5.1 ps       +6.6 ps       +9.1 ps
+scan shift, chains      72 pass       8 pass        72 pass       not run       72 pass
+======================  ============  ============  ============  ============  ============
+
+Flat timing and the budgets
+---------------------------
+
+``make check-flat`` on port-20 and top-24, read from the flows' own netlists and SPEF files, passed
+setup and hold in both modes at every corner: functional setup +33.8 ps at SS and hold +12.4 ps at
+FF, shift hold +30.1 ps at SS and +12.4 ps at FF (release 1.1: +31.9, +11.9, +29.9 and +11.9). Its
+new budget item failed at FF::
+
+    FAIL input_budget/func/FF: worst margin -10.1 ps at u_port1/enq_channel[2] (min 0.0, earliest -10.1 ps
+    after its partition's mean core_clk register arrival)
+
+core_rst_n reached u_port1 6.9 ps before its mean, and enq_error and enq_channel u_port0 and u_port2
+up to 2.8 ps before it. Release 1.1's sign-off data fail the same item by 0.3 ps, at u_port3's
+enq_error. The flat hold check passed on these paths, since the partition pads to a 10 ps margin, but
+the budget of 0 did not hold. Port-21 gives the registered core inputs and the core reset a minimum
+delay of -25 ps: 1,599 hold buffers (133.4 um2), and the routed ECO reads setup +45.8 ps at SS and
+hold +11.2 ps at FF with nothing to pad. The sign-off configuration declares the new budgets, which
+its sdc check had failed on in the CI dry run of 40b1277.
+
+Unchecked
+---------
+
+The shift sessions of ``make hold-classes`` leave 6,915 of the partition's 7,061 loaded SI pins
+without a hold check. With scan_en held at 1 on the clock gates' test enable, the timer disables
+the gates' clock arcs, so flops behind a gate have no clock in that mode. The functional sessions
+time the same hops through the scan flops' unconditioned SI check, and with the constant moved to
+the flops' SE pins a diagnostic shift session at FF agreed with them within 0.72 ps. Shift-mode
+timing elsewhere in the project was not read for the same gap.
