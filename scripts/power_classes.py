@@ -57,7 +57,9 @@ def read_table(path, level):
                 figures = [float(value) for value in figures]
             except ValueError:
                 raise Failure(f"table/{level}", f"{path}:{number}: unparsed figure in {line.strip()}")
-            if not all(math.isfinite(value) and value >= 0 for value in figures):
+            # Internal power may be negative, since a cell's tables can return charge to the supply
+            internal, switching, leakage, total = figures
+            if not all(math.isfinite(value) for value in figures) or min(switching, leakage) < 0:
                 raise Failure(f"table/{level}", f"{path}:{number}: figure out of range in {line.strip()}")
             if not close(sum(figures[:3]), figures[3], ROW_SLACK):
                 raise Failure(f"sum/{level}", f"{path}:{number}: {instance} parts add to {sum(figures[:3])!r} W, "
