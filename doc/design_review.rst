@@ -459,6 +459,28 @@ An entry names only what its run checks, and says what was not run or not read.
        11 failing lines there as in a run with ``+case=none``, which selects no case, so the line
        quoted is the first after them. make sim-rtl then exited with 0 on a failing run, and the
        verdict was read from the log's last line. It now fails unless the log holds BENCH PASS.
+   * - R4-2
+     - Release 1.1 carries 8,989 hold buffers in the partition and 1,159 hold buffers and 1,743 delay
+       cells at the top, and no record says which hold checks they serve. A hold buffer on a path
+       that toggles in the functional mode draws power in every cycle.
+     - moderate
+     - ``make hold-classes`` attributes every hold cell to its class, and the specification (Hold
+       repair) gives each class its cause and fix. One line a class of release 1.1:
+
+       - partition scan hops (8,140 cells): chains stitched again by clock leaf after the clock tree,
+         1,250 left;
+       - returned-data registers (590): hold budgets of rd_rdata and rd_rvalid set from flat timing,
+         none left;
+       - other core input registers (132): a minimum delay of -25 ps after flat timing showed 0 to be
+         10.1 ps short, 220 now;
+       - partition XOFF inputs (97), scan_in and register to register (30): no fix, 118 and 11 now;
+       - top scan hops (1,331): the same restitch (top-24);
+       - cfg_clk to core_clk at the top (491): no fix, bounded by the other clocks' 350 ps insertion;
+       - top cell bus, AXI4-Lite, XOFF pins, memory inputs and the rest (1,080): no fix.
+     - Runs port-17 to port-21 and top-21 to top-24 (run record "Hold cell recovery"), and the
+       classification of the build of ``make signoff`` at 40b1277. The partition's hold cells fell
+       from 733.9 um2 to 133.4 um2 and the top's, in top-24, from 199.6 um2 to 132.7 um2. Open:
+       release 1.2 itself has not been cut.
 
 Protocol model counterexamples
 ==============================

@@ -1453,6 +1453,210 @@ a minimum of 0), and the link-side ports 2,560 ps with a minimum of -60 ps. Each
 its chain's clock, and chain 15 enters on ilk_tx_clk and leaves on ilk_rx_clk. The raw link resets are
 asynchronous and bounded by one core period to the synchronizers.
 
+Hold repair
+===========
+
+A hold cell is a buffer that a timing repair inserted for hold, which names it after hold, or any of
+the kit's delay cells. ``make hold-classes`` follows each one to the hold checks that it serves and
+puts it in the class of the endpoint and startpoint that need it most. In release 1.1 the partition
+held 8,989 hold buffers (733.9 um2, 6.56% of its cell area) and the top 1,159 hold buffers and 1,743
+delay cells (199.6 um2, 3.14%). Release 1.2 aims at half of that area in the partition, at most
+367 um2, and at no more than release 1.1's at the top, with no margin given away. The tables give
+each class of release 1.1 (run record "Hold cells of release 1.1 by the check that they serve")
+with its cause, the fix, and its count in the build that ``make signoff`` made of commit 40b1277
+(run record "Hold cell recovery").
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 22 34 24 10 10
+
+   * - Class
+     - Cause
+     - Fix
+     - Release 1.1
+     - 40b1277
+   * - scan hops
+     - chains cut from a serpentine over the placement join flops under different clock gates and
+       leaves, and each such hop sees the derate on both leaves' own branches (about 20 ps at FF)
+     - chains stitched again after the clock tree, flops of one leaf in a row (Clocks, scan and
+       power)
+     - 8,140 (663.0 um2)
+     - 1,250 (101.8 um2)
+   * - returned-data registers
+     - a hold budget of 0 on rd_rdata and rd_rvalid, which arrive at least 109 ps and 51 ps after
+       the partition's mean clock
+     - minimum delays of 50 ps and 25 ps (Partition port budgets)
+     - 590 (48.4 um2)
+     - 0
+   * - other core input registers
+     - hold budgets of 0 on the core inputs and link returns; flat timing showed 0 to be short by up
+       to 10.1 ps on the registered core inputs
+     - minimum delay of -25 ps on the registered core inputs and core reset, which costs cells
+     - 132 (11.8 um2)
+     - 220 (20.5 um2)
+   * - XOFF input registers
+     - the XOFF inputs are held against the partition's own clock insertion (Partition port budgets)
+     - none, by derivation
+     - 97 (8.4 um2)
+     - 118 (10.2 um2)
+   * - scan_in ports and register to register
+     - scan_in budget of 0, and the clock tree stage's 15 ps margin on estimated wires, after which
+       all 18 register-to-register cells proved unneeded at sign-off
+     - none; the cells are few
+     - 30 (2.3 um2)
+     - 11 (1.0 um2)
+   * - all
+     -
+     -
+     - 8,989 (733.9 um2)
+     - 1,599 (133.4 um2)
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 22 34 24 10 10
+
+   * - Class
+     - Cause
+     - Fix
+     - Release 1.1
+     - 40b1277
+   * - scan hops
+     - as in the partition
+     - as in the partition
+     - 1,331 (86.6 um2)
+     - 242 (15.7 um2)
+   * - cfg_clk to core_clk
+     - cfg_clk's tree is about 159 ps shorter than core_clk's at FF at the registers between them
+     - none: balancing would take cfg_clk's insertion past the 350 ps that other clocks may have
+     - 491 (41.2 um2)
+     - 409 (37.1 um2)
+   * - cell bus and AXI4-Lite input registers
+     - the specification's minimum input delays of these ports
+     - none
+     - 436 (30.4 um2)
+     - 359 (23.7 um2)
+   * - partitions' XOFF pins
+     - the shift mode's minimum of -60 ps on the link ports
+     - none
+     - 263 (15.6 um2)
+     - 264 (15.4 um2)
+   * - memory inputs
+     - memory clocks aimed at the registers' mean at SS, against typical-only hold times
+     - none
+     - 249 (17.8 um2)
+     - 317 (22.1 um2)
+   * - register to register and ports
+     - the repair's 15 ps margin; 98 of the 126 cells proved unneeded at sign-off
+     - none
+     - 132 (7.9 um2)
+     - 128 (7.8 um2)
+   * - all
+     -
+     -
+     - 2,902 (199.6 um2)
+     - 1,719 (121.8 um2)
+
+The top's routed ECO runs in the flow's fill stage, which reads the libraries without the barred
+cells, so its repair uses the kit's HB delay cells that no other stage may. Barring them there (run
+top-23) raised the top's hold area to 203.2 um2 and cost setup, so the delay cells stay.
+
+Power
+=====
+
+Power is the figure of the sign-off's power check: the workload run (9,948 ns) on each level's final
+netlist with its extracted parasitics, in the functional mode at TT. The activity comes from a run
+without cell delays, so glitch power is left out. ``make power-classes`` groups the check's own
+instance table by class. The clock tree is every cell that drives a clock net between a clock port
+or clock gate and the clock pins, traced in the layout, and hold cells are counted as under Hold
+repair. At the top the check adds each memory's stated power (Clocks, scan and power) to its Liberty
+power, and charges each partition with its own run's total.
+
+The release 1.1 figures are those of ``signoff run --release`` on its build (commit 13378b0). The
+1.2 column is the whole sign-off of ``make signoff`` at commit 40b1277.
+
+.. list-table:: Partition, one copy (mW)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Class
+     - Instances, 1.1
+     - Release 1.1
+     - Instances, 40b1277
+     - 40b1277
+   * - clock tree
+     - 616
+     - 2.079
+     - 616
+     - 2.082
+   * - flops and latches
+     - 13,960
+     - 5.141
+     - 13,960
+     - 5.144
+   * - clock gates
+     - 100
+     - 0.033
+     - 100
+     - 0.033
+   * - hold buffers
+     - 8,989
+     - 0.164
+     - 1,599
+     - 0.025
+   * - other logic
+     - 51,193
+     - 1.849
+     - 51,309
+     - 1.819
+   * - total (leakage)
+     -
+     - 9.266 (0.112)
+     -
+     - 9.103 (0.096)
+
+The clock network takes most of the partition: the flops' internal power and the clock tree make up
+78% of it. The hold buffers took 1.8% in release 1.1, and removing 7,390 of them saved 0.163 mW a
+copy, 0.65 mW in the four, together with 614 um2 of cell area a copy.
+
+.. list-table:: Top (mW)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Class
+     - Release 1.1
+     - 40b1277
+   * - clock tree
+     - 3.690
+     - 3.906
+   * - flops and latches
+     - 8.539
+     - 8.358
+   * - clock gates
+     - 0.002
+     - 0.002
+   * - hold buffers and delay cells
+     - 0.446 (2,902 cells)
+     - 0.469 (1,719 cells)
+   * - other logic
+     - 17.285
+     - 17.721
+   * - memories, Liberty power
+     - 53.234
+     - 53.347
+   * - memories, stated power
+     - 43.000
+     - 43.000
+   * - four partitions, their own runs
+     - 37.065
+     - 36.412
+   * - total
+     - 163.261
+     - 163.215
+
+The memories and the partitions take 81% of the top. Its hold cells draw under 0.3% of it, and
+fewer cells did not lower their power: their switching power rose from 0.274 mW to 0.348 mW. Which
+of their paths carry that activity was not read.
+
 Targets
 =======
 

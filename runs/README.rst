@@ -52,6 +52,8 @@ port-20  chains stitched again within each chain,      routed (final-port),     
          ends kept (8d00050)                           sign-off slack only
 port-21  as port-20, core inputs held from -25 ps      routed (final-port), ECO's    +45.8     0          +11.2 (func)           not read  0 (router)  10,643 (63%)
          (40b1277)                                     own figures (SS, FF)
+port-22  port-21 (40b1277), clean checkout,            routed (final-port), whole    +48.8     0          +10.9 (func)           not read  0 (router)  10,580 (63%)
+         make signoff                                  sign-off FAIL (sdc)
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -116,6 +118,8 @@ top-23  as top-22, barred cells kept out of the       GDS; sign-off slack only  
         routed ECO (not kept)
 top-24  port-20's views, chains stitched again        GDS; sign-off slack only      +65.0     0          +9.1       not read    0           6,336
         within each chain (7f6e392), 8 threads
+top-25  port-22's views, 40b1277, clean checkout,     GDS; whole sign-off FAIL      +35.8     0          +9.9       not read    0           6,247
+        8 threads                                     (clocks, levels)
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -125,7 +129,7 @@ allocation, read-bus and pass-through figures. "Top placement on the partition's
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
 round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and top-15, and
 "Release 1.0" covers port-12 and top-16, and "Release 1.1" covers port-13 to port-16 and top-17
-to top-20. "Hold cell recovery" covers port-17 to port-21 and top-21 to top-24, and "Hold cells of
+to top-20. "Hold cell recovery" covers port-17 to port-22 and top-21 to top-25, and "Hold cells of
 release 1.1 by the check that they serve" classifies release 1.1's hold cells.
 
 Runs of the testbench

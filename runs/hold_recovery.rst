@@ -44,20 +44,20 @@ Port-18 took budgets of 50 ps and 25 ps. The routed ECO then had nothing left to
 setup at SS moved from the returned-data registers (+5.4 ps) to +50.2 ps. ``make check-flat`` now
 holds every partition input's earliest arrival to its budget (item input_budget).
 
-==========================  ============  ============  ============  ============  ============
-Partition                   1.1 (port-16) port-17       port-18       port-19       port-20
-==========================  ============  ============  ============  ============  ============
-scan order after the tree   location      all flops     all flops     all flops,    within each
-                                          by leaf       by leaf       wires buffered chain
-rd_rdata, rd_rvalid budget  0, 0          0, 0          50, 25        50, 25        50, 25
-hold buffers                8,989         1,348         750           774           1,516
-hold buffer area            733.9 um2     112.0 um2     61.9 um2      64.1 um2      124.9 um2
-share of cell area          6.56%         1.06%         0.59%         0.61%         1.18%
-logic cells                 74,858        67,522        66,829        66,787        67,449
-cell area                   11,193.7 um2  10,595.9 um2  10,519.9 um2  10,513.4 um2  10,564.8 um2
-setup at SS                 +5.4 ps       +3.1 ps       +50.2 ps      not run       +46.3 ps
-hold at FF                  +6.5 ps       +3.4 ps       +14.7 ps      not run       +11.1 ps
-==========================  ============  ============  ============  ============  ============
+==========================  ==============  ==============  ==============  ===============  ==============
+Partition                   1.1 (port-16)   port-17         port-18         port-19          port-20
+==========================  ==============  ==============  ==============  ===============  ==============
+scan order after the tree   location        all flops       all flops       all flops,       within each
+                                            by leaf         by leaf         wires buffered   chain
+rd_rdata, rd_rvalid budget  0, 0            0, 0            50, 25          50, 25           50, 25
+hold buffers                8,989           1,348           750             774              1,516
+hold buffer area            733.9 um2       112.0 um2       61.9 um2        64.1 um2         124.9 um2
+share of cell area          6.56%           1.06%           0.59%           0.61%            1.18%
+logic cells                 74,858          67,522          66,829          66,787           67,449
+cell area                   11,193.7 um2    10,595.9 um2    10,519.9 um2    10,513.4 um2     10,564.8 um2
+setup at SS                 +5.4 ps         +3.1 ps         +50.2 ps        not run          +46.3 ps
+hold at FF                  +6.5 ps         +3.4 ps         +14.7 ps        not run          +11.1 ps
+==========================  ==============  ==============  ==============  ===============  ==============
 
 Port-18's LEF abstract was byte for byte release 1.1's. The scan shift simulation passed on all 16
 chains of port-17 and port-20.
@@ -123,3 +123,38 @@ the gates' clock arcs, so flops behind a gate have no clock in that mode. The fu
 time the same hops through the scan flops' unconditioned SI check, and with the constant moved to
 the flops' SE pins a diagnostic shift session at FF agreed with them within 0.72 ps. Shift-mode
 timing elsewhere in the project was not read for the same gap.
+
+Whole sign-off of 40b1277
+-------------------------
+
+``make signoff SIGNOFF_CORES=12`` ran on a clean checkout of commit ``40b1277`` with an empty build
+folder, from 19:51 UTC, beside a CI dry run and the classification runs. Its partition, port-22, is
+port-21's layout again, and its top is top-25.
+
+==========================  ==================  ==================
+Sign-off                    eqm_port            eqm_top (top-25)
+==========================  ==================  ==================
+verdict                     FAIL, 26 passed     FAIL, 27 passed
+failed                      sdc                 clocks, levels
+setup at SS                 +48.8 ps            +35.8 ps
+hold at FF                  +10.9 ps            +9.9 ps
+placed cells                67,584              51,389
+cell area                   10,579.9 um2 (63%)  6,246.5 um2
+hold cells                  1,599, 133.4 um2    1,719, 121.8 um2
+power                       9.103 mW            163.215 mW
+==========================  ==================  ==================
+
+::
+
+    fail input_delay/func: rd_rdata[0], rd_rdata[100], rd_rdata[101] and 253 more: [0.05, 0.889] ns
+        against the mean clock arrival at SS (min at most 0, max at least 0.889); rd_rvalid: ...
+    fail slew/func/TT: 71.302 ps (at most 60), u_config.u_bridge.rsp_toggle$_SDFFE_PP0P_/CLK; 3 of 6030
+        pins over
+
+The partition's sdc failure was the configuration's: it still declared minimum delays of 0. With
+the declared budgets of ``0a8d3e6``, ``signoff run signoff/eqm_port.toml --only sdc`` on the same
+build passed (22 of 22). The top's levels check fails with the partition's verdict. The clock-pin
+slew at three cfg_clk flops and the top's setup are open: the top's routed repair read +29.5 ps on
+its own extraction, against its 25 ps target, and the sign-off +35.8 ps, where top-24 on port-20's
+views reached +65.0 ps. The classification of this build is the last column of the specification's
+Hold repair tables.
