@@ -120,6 +120,8 @@ top-24  port-20's views, chains stitched again        GDS; sign-off slack only  
         within each chain (7f6e392), 8 threads
 top-25  port-22's views, 40b1277, clean checkout,     GDS; whole sign-off FAIL      +35.8     0          +9.9       not read    0           6,247
         8 threads                                     (clocks, levels)
+top-26  as top-25, routed repair to 60 ps of setup    GDS; sign-off slack only      +42.0     0          +8.9       not read    0           6,249
+        (not kept)
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -129,7 +131,7 @@ allocation, read-bus and pass-through figures. "Top placement on the partition's
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
 round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and top-15, and
 "Release 1.0" covers port-12 and top-16, and "Release 1.1" covers port-13 to port-16 and top-17
-to top-20. "Hold cell recovery" covers port-17 to port-22 and top-21 to top-25, and "Hold cells of
+to top-20. "Hold cell recovery" covers port-17 to port-22 and top-21 to top-26, and "Hold cells of
 release 1.1 by the check that they serve" classifies release 1.1's hold cells.
 
 Runs of the testbench

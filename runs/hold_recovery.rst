@@ -158,3 +158,18 @@ slew at three cfg_clk flops and the top's setup are open: the top's routed repai
 its own extraction, against its 25 ps target, and the sign-off +35.8 ps, where top-24 on port-20's
 views reached +65.0 ps. The classification of this build is the last column of the specification's
 Hold repair tables.
+
+Every own check of ``make signoff`` passed on this build, among them both scan shift simulations
+(16 and 72 chains), the reset simulations, the reset bench and ``make checks``, whose new budget item
+passed at every corner (worst margin +20.8 ps at FF, u_port1's enq_valid). Flat timing read the
+functional setup at +21.4 ps at SS (u_port0's chain end into scan_out[12]) and hold at +9.9 ps at FF
+(u_ingress into u_data_bank2), against release 1.1's +31.9 ps and +11.9 ps, and the shift hold at
++34.8 ps at SS and +9.9 ps at FF. core_clk's insertion was 517.3 ps at SS with 49.6 ps of skew
+across levels.
+
+Top-26 repeated top-25 from the same partition with the routed repair's setup target raised from 25
+ps to 60 ps (not kept). The repair read +61.6 ps on its own extraction, but the sign-off's slack
+check gave +42.0 ps at SS and +8.9 ps at FF, with 1,704 hold cells (120.9 um2). Here the sign-off
+read the top 19.6 ps worse than the repair, so a higher target alone does not reach release 1.1's
++62.0 ps.
+
