@@ -152,7 +152,7 @@ power                       9.103 mW            163.215 mW
         pins over
 
 The partition's sdc failure was the configuration's: it still declared minimum delays of 0. With
-the declared budgets of ``0a8d3e6``, ``signoff run signoff/eqm_port.toml --only sdc`` on the same
+the declared budgets of ``4b10f71``, ``signoff run signoff/eqm_port.toml --only sdc`` on the same
 build passed (22 of 22). The top's levels check fails with the partition's verdict. The clock-pin
 slew at three cfg_clk flops and the top's setup are open: the top's routed repair read +29.5 ps on
 its own extraction, against its 25 ps target, and the sign-off +35.8 ps, where top-24 on port-20's
