@@ -268,6 +268,67 @@ dict for {memory pins} $memories {
         $added [corner_arrival [lindex $pins 0] fast] [corner_arrival [lindex $pins 0] slow]]
 }
 
+# Registers far from their leaf
+# The tree builder bounds a leaf's load, not its reach: it hung three core_clk registers of
+# u_config.u_bridge, which stand beside the cfg_clk registers, on a leaf buffer 90 um away, and the
+# sign-off read 71.3 ps of slew at their clock pins at TT (limit 60 ps; make signoff at 40b1277),
+# where registers up to 82 um from a leaf buffer stayed within it. Registers farther than
+# leaf_reach from their leaf's driver get a buffer of their own at their centre, fed from the leaf.
+set leaf_reach 75.0
+set far_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+if {$far_master eq "NULL"} {
+    error "eqm_top post-CTS: no BUFx12f_ASAP7_75t_R"
+}
+set far_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock] || ![is_register [$inst getMaster]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 > $leaf_reach} {
+            lappend far $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    incr far_buffers
+    set buffer [odb::dbInst_create $block $far_master clkbuf_far_[$net getName]]
+    set far_net [odb::dbNet_create $block clknet_far_[$net getName]]
+    $far_net setSigType CLOCK
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eqm_top post-CTS: %d registers of %s more than %.0f um from its driver get a buffer" \
+        [llength $far] [$net getName] $leaf_reach]
+}
+puts "eqm_top post-CTS: $far_buffers leaf nets with far registers"
+
 # Scan chains again, by clock leaf
 source $::env(SCAN_RESTITCH_TCL)
 
