@@ -21,10 +21,11 @@ HOLD_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(c
 
 # Margins of the routed repair, against which a hold cell counts as needed for the margin only. The
 # partition's ECO repairs func to ECO_HOLD_MARGIN and shift to 5 ps (its port_eco calls), the top's
-# ECO both modes to its HOLD_SLACK_MARGIN.
+# ECO func to its EQM_ECO_HOLD_MARGIN and shift to its HOLD_SLACK_MARGIN.
 HOLD_PORT_MARGINS := --margin func=$(patsubst ECO_HOLD_MARGIN=%,%,$(filter ECO_HOLD_MARGIN=%,$(ECO_MARGINS))) --margin shift=5
-HOLD_TOP_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/eqm_top/config.mk)
-HOLD_TOP_MARGINS := --margin func=$(HOLD_TOP_MARGIN) --margin shift=$(HOLD_TOP_MARGIN)
+HOLD_TOP_FUNC_MARGIN := $(shell sed -n 's/^export EQM_ECO_HOLD_MARGIN = //p' flow/eqm_top/config.mk)
+HOLD_TOP_SHIFT_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/eqm_top/config.mk)
+HOLD_TOP_MARGINS := --margin func=$(HOLD_TOP_FUNC_MARGIN) --margin shift=$(HOLD_TOP_SHIFT_MARGIN)
 
 # $(call hold_session,LEVEL,VARIABLES) for the session file $@ of stem MODE_CORNER. A session that
 # fails leaves no file, and the merge then fails on it.
