@@ -54,6 +54,8 @@ port-21  as port-20, core inputs held from -25 ps      routed (final-port), ECO'
          (40b1277)                                     own figures (SS, FF)
 port-22  port-21 (40b1277), clean checkout,            routed (final-port), whole    +48.8     0          +10.9 (func)           not read  0 (router)  10,580 (63%)
          make signoff                                  sign-off FAIL (sdc)
+port-23  release 1.2 (2b0947b), clean checkout,        routed (final-port), whole    +48.8     0          +10.9 (func)           not read  0 (router)  10,580 (63%)
+         port-22's layout again                        sign-off and release PASS
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -122,6 +124,11 @@ top-25  port-22's views, 40b1277, clean checkout,     GDS; whole sign-off FAIL  
         8 threads                                     (clocks, levels)
 top-26  as top-25, routed repair to 60 ps of setup    GDS; sign-off slack only      +42.0     0          +8.9       not read    0           6,249
         (not kept)
+top-27  port-22's views, setup 85 ps and hold 18 ps   GDS; sign-off slack and       +75.2     0          +6.1       not read    0           6,504
+        in the routed ECO, far leaf registers         clocks passed, electrical
+        buffered (working copy before 2b0947b)        failed (1 pin)
+top-28  release 1.2 (2b0947b), clean checkout,        GDS; whole sign-off and       +84.3     0          +12.7      not read    0           6,345
+        port-23's views, 8 threads                    release PASS
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -131,8 +138,9 @@ allocation, read-bus and pass-through figures. "Top placement on the partition's
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
 round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and top-15, and
 "Release 1.0" covers port-12 and top-16, and "Release 1.1" covers port-13 to port-16 and top-17
-to top-20. "Hold cell recovery" covers port-17 to port-22 and top-21 to top-26, and "Hold cells of
-release 1.1 by the check that they serve" classifies release 1.1's hold cells.
+to top-20. "Hold cell recovery" covers port-17 to port-22 and top-21 to top-27, "Release 1.2"
+covers port-23 and top-28, and "Hold cells of release 1.1 by the check that they serve" and "Hold
+cells of release 1.2 by the check that they serve" classify the releases' hold cells.
 
 Runs of the testbench
 =====================

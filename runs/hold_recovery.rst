@@ -173,3 +173,54 @@ check gave +42.0 ps at SS and +8.9 ps at FF, with 1,704 hold cells (120.9 um2). 
 read the top 19.6 ps worse than the repair, so a higher target alone does not reach release 1.1's
 +62.0 ps.
 
+
+The router's extraction and the sign-off's
+------------------------------------------
+
+On the top of that build (top-25), OpenROAD's own extraction with the platform's rules gave the
+worst setup at SS as +47.3 ps (u_port0's scan_in[4]). With the platform's resistance for each via
+set on the cut layers, as the sign-off's extraction sets it, the same session gave +35.8 ps at
+u_port1's rd_rdata[75], the sign-off's figure to the tenth of a picosecond. The kit's technology LEF
+gives its cut layers no resistance, and the router's extraction takes none from them: with the
+values set, its SPEF of the partition had the same size and the partition's timing views came out
+byte for byte as before. The far data banks' reads into
+the partitions run over long wires with many vias, which is where the router and the sign-off part
+(top-26: +61.6 ps against +42.0 ps). The same gap runs the other way at the memories' clock pins,
+behind wires of up to 120 um between repeaters: hold into a memory reads worse in the sign-off
+than in the router.
+
+The fix stays in the routed ECO's margins, each from a measured gap: setup to 85 ps (release 1.1's
++62.0 ps plus the 19.6 ps of top-26 and 3 ps), hold in the functional rounds to 18 ps (top-25's
+router read +15.1 ps and the sign-off +9.9 ps). The clocks check's failure at three core_clk
+registers of u_config.u_bridge (71.3 ps of clock-pin slew at TT, limit 60 ps) came from their leaf
+buffer, 90 um away among the cfg_clk registers; the tree builder bounds a leaf's load, not its
+reach. After the tree, registers more than 75 um from their leaf's driver now get a BUFx12f of their
+own. On top-25's layout the next-worst clock pins read 53.5 ps at TT, on leaves of up to 82 um.
+
+Top-27 took port-22's layout again (its ECO found nothing to repair) and ran the top with both
+modes' hold margins at 18 ps, at 8 threads. The step buffered the three bridge registers and
+core_rst (82 um from its leaf). ``signoff run signoff/eqm_top.toml --only
+slack,electrical,clocks`` on it:
+
+==========================  ==================  ==================
+Top                         top-25 (40b1277)    top-27
+==========================  ==================  ==================
+router, setup and hold      +29.5, +15.1 ps     +86.5, +18.0 ps
+setup at SS                 +35.8 ps            +75.2 ps
+hold at FF                  +9.9 ps             +6.1 ps
+clocks                      failed (71.3 ps)    22 of 22 passed
+electrical                  passed              1 pin at 331.4 ps
+hold buffers                634                 824
+delay cells                 1,085               2,552
+hold cell area              121.8 um2 (1.95%)   219.9 um2 (3.38%)
+cell area                   6,246.5 um2         6,503.9 um2
+==========================  ==================  ==================
+
+Top-27's worst hold ran from u_ingress.s2_data[225] into u_data_bank7's wd_in[225]; the memory's
+clock came 67 ps after the register's at FF, along its branch of four repeaters. Its hold cells on
+scan inputs rose from 245 (15.9 um2) to 1,657 (98.3 um2), the shift round's share of the larger
+margin, so the shift round goes back to 15 ps. The slew failure was a BUFx3 of the setup repair
+136 um from its one load, which the router's 10% slew margin had passed; the margin is now 20%.
+Neither change was run before release 1.2's whole sign-off (run record "Release 1.2", top-28),
+which gave setup +84.3 ps at SS and hold +12.7 ps at FF, passed the clocks and electrical checks,
+and carries 625 hold buffers and 2,431 delay cells (200.0 um2).
