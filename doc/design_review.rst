@@ -479,8 +479,10 @@ An entry names only what its run checks, and says what was not run or not read.
        - top cell bus, AXI4-Lite, XOFF pins, memory inputs and the rest (1,080): no fix.
      - Runs port-17 to port-21 and top-21 to top-24 (run record "Hold cell recovery"), and the
        classification of the build of ``make signoff`` at 40b1277. The partition's hold cells fell
-       from 733.9 um2 to 133.4 um2 and the top's, in top-24, from 199.6 um2 to 132.7 um2. Open:
-       release 1.2 itself has not been cut.
+       from 733.9 um2 to 133.4 um2 and the top's, in top-24, from 199.6 um2 to 132.7 um2. In release
+       1.2 (``2b0947b``, run record "Release 1.2") the partition keeps 133.4 um2 and the top has
+       200.0 um2, 0.4 um2 over 1.1's: the 18 ps functional hold margin of its routed repair, which
+       took the top's hold at FF to +12.7 ps, added delay cells. Open: the top's 0.4 um2.
 
 Protocol model counterexamples
 ==============================

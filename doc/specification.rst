@@ -1464,7 +1464,9 @@ delay cells (199.6 um2, 3.14%). Release 1.2 aims at half of that area in the par
 367 um2, and at no more than release 1.1's at the top, with no margin given away. The tables give
 each class of release 1.1 (run record "Hold cells of release 1.1 by the check that they serve")
 with its cause, the fix, and its count in the build that ``make signoff`` made of commit 40b1277
-(run record "Hold cell recovery").
+(run record "Hold cell recovery") and in release 1.2 (commit 2b0947b, run record "Hold cells of
+release 1.2 by the check that they serve"). Release 1.2's partition has the layout of the 40b1277
+build, and its classes are the same.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -1474,7 +1476,7 @@ with its cause, the fix, and its count in the build that ``make signoff`` made o
      - Cause
      - Fix
      - Release 1.1
-     - 40b1277
+     - 40b1277 and release 1.2
    * - scan hops
      - chains cut from a serpentine over the placement join flops under different clock gates and
        leaves, and each such hop sees the derate on both leaves' own branches (about 20 ps at FF)
@@ -1513,48 +1515,64 @@ with its cause, the fix, and its count in the build that ``make signoff`` made o
 
 .. list-table:: Top
    :header-rows: 1
-   :widths: 22 34 24 10 10
+   :widths: 20 30 20 10 10 10
 
    * - Class
      - Cause
      - Fix
      - Release 1.1
      - 40b1277
+     - Release 1.2
    * - scan hops
-     - as in the partition
+     - as in the partition; in release 1.2 also the routed ECO's functional hold margin of 18 ps,
+       which reaches the SI pins because the layout flow leaves scan_en open
      - as in the partition
      - 1,331 (86.6 um2)
      - 242 (15.7 um2)
+     - 1,485 (88.2 um2)
    * - cfg_clk to core_clk
      - cfg_clk's tree is about 159 ps shorter than core_clk's at FF at the registers between them
      - none: balancing would take cfg_clk's insertion past the 350 ps that other clocks may have
      - 491 (41.2 um2)
      - 409 (37.1 um2)
+     - 419 (37.6 um2)
    * - cell bus and AXI4-Lite input registers
      - the specification's minimum input delays of these ports
      - none
      - 436 (30.4 um2)
      - 359 (23.7 um2)
+     - 360 (23.8 um2)
    * - partitions' XOFF pins
      - the shift mode's minimum of -60 ps on the link ports
      - none
      - 263 (15.6 um2)
      - 264 (15.4 um2)
+     - 264 (15.5 um2)
    * - memory inputs
-     - memory clocks aimed at the registers' mean at SS, against typical-only hold times
-     - none
+     - memory clocks aimed at the registers' mean at SS, against typical-only hold times; the
+       sign-off reads the long memory clock wires slower than the router (vias)
+     - the functional hold margin of 18 ps in release 1.2
      - 249 (17.8 um2)
      - 317 (22.1 um2)
+     - 348 (23.8 um2)
    * - register to register and ports
-     - the repair's 15 ps margin; 98 of the 126 cells proved unneeded at sign-off
+     - the repair's hold margin; 98 of the 126 cells proved unneeded at sign-off in release 1.1
      - none
      - 132 (7.9 um2)
      - 128 (7.8 um2)
+     - 180 (11.3 um2)
    * - all
      -
      -
      - 2,902 (199.6 um2)
      - 1,719 (121.8 um2)
+     - 3,056 (200.0 um2)
+
+Release 1.2's top has 0.4 um2 more hold cell area than release 1.1's: the functional hold margin of
+18 ps, set for the memory inputs, took its hold at FF from +9.9 ps (40b1277) to +12.7 ps, and also
+padded the scan hops, whose cells went from 242 to 1,485. Holding scan_en at 0 in the routed ECO's
+functional rounds, or giving the 18 ps to the memory inputs alone, would take most of them back; it
+was not run.
 
 The top's routed ECO runs in the flow's fill stage, which reads the libraries without the barred
 cells, so its repair uses the kit's HB delay cells that no other stage may. Barring them there (run
@@ -1572,7 +1590,8 @@ repair. At the top the check adds each memory's stated power (Clocks, scan and p
 power, and charges each partition with its own run's total.
 
 The release 1.1 figures are those of ``signoff run --release`` on its build (commit 13378b0). The
-1.2 column is the whole sign-off of ``make signoff`` at commit 40b1277.
+release 1.2 figures are those of ``make signoff``'s sign-off on the release build (commit 2b0947b),
+whose partition has the layout of the build of commit 40b1277.
 
 .. list-table:: Partition, one copy (mW)
    :header-rows: 1
@@ -1581,8 +1600,8 @@ The release 1.1 figures are those of ``signoff run --release`` on its build (com
    * - Class
      - Instances, 1.1
      - Release 1.1
-     - Instances, 40b1277
-     - 40b1277
+     - Instances, 1.2
+     - Release 1.2
    * - clock tree
      - 616
      - 2.079
@@ -1620,42 +1639,53 @@ copy, 0.65 mW in the four, together with 614 um2 of cell area a copy.
 
 .. list-table:: Top (mW)
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 20 20 20
 
    * - Class
      - Release 1.1
      - 40b1277
+     - Release 1.2
    * - clock tree
      - 3.690
      - 3.906
+     - 3.884
    * - flops and latches
      - 8.539
      - 8.358
+     - 8.311
    * - clock gates
+     - 0.002
      - 0.002
      - 0.002
    * - hold buffers and delay cells
      - 0.446 (2,902 cells)
      - 0.469 (1,719 cells)
+     - 0.549 (3,056 cells)
    * - other logic
      - 17.285
      - 17.721
+     - 17.134
    * - memories, Liberty power
      - 53.234
      - 53.347
+     - 53.272
    * - memories, stated power
+     - 43.000
      - 43.000
      - 43.000
    * - four partitions, their own runs
      - 37.065
      - 36.412
+     - 36.412
    * - total
      - 163.261
      - 163.215
+     - 162.563
 
-The memories and the partitions take 81% of the top. Its hold cells draw under 0.3% of it, and
-fewer cells did not lower their power: their switching power rose from 0.274 mW to 0.348 mW. Which
-of their paths carry that activity was not read.
+The 40b1277 column is the whole sign-off of ``make signoff`` at that commit, whose top failed the
+clocks check. The memories and the partitions take 81% of the top. Its hold cells draw under 0.4%
+of it. Fewer cells at 40b1277 did not lower their power: their switching power rose from 0.274 mW to
+0.348 mW, and to 0.383 mW in release 1.2. Which of their paths carry that activity was not read.
 
 Targets
 =======
