@@ -91,11 +91,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Timing ECO on the routed design, ahead of the fillers
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eqm_top_eco.tcl
-# The routed ECO's functional rounds pad hold to 18 ps as the router reads it. In make signoff at
-# 40b1277 the router's last reading was +15.1 ps and the sign-off's +9.9 ps at FF (u_ingress into
-# u_data_bank2, a memory behind a long clock wire), 5.2 ps less, where release 1.1's flat timing had
-# +11.9 ps. Its shift round keeps the flow's margin.
-export EQM_ECO_HOLD_MARGIN = 18
+# The routed ECO pads hold to the flow's margin in both modes; the memory inputs get 3 ps more by
+# the ECO's own clock uncertainty at the memories' clock pins (flow/scripts/eqm_top_eco.tcl).
+# Release 1.2 padded every functional path to 18 ps, scan hops too.
+export EQM_ECO_HOLD_MARGIN = 15
 export EQM_ECO_SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export EQM_SHIFT_SDC = $(PROJECT_DIR)/constraints/eqm_top.shift.sdc
 

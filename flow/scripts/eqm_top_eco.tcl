@@ -13,6 +13,30 @@ set_propagated_clock [all_clocks]
 # read them at +61.6 ps and the sign-off at +42.0 ps, 19.6 ps apart, and in run top-13 at +0.8 ps
 # against -24.3 ps. The margin is that gap above +62.0 ps, with 3 ps to spare.
 set ::env(EQM_ECO_SETUP_MARGIN) 85
+
+# Memory inputs
+# The sign-off reads the memories' long clock wires slower than the router, so hold into a memory
+# reads worse there: in make signoff at 40b1277 the router's last reading was +15.1 ps and the
+# sign-off's +9.9 ps at FF, into u_data_bank2. The functional rounds give the memories' clock pins
+# 3 ps more hold uncertainty than the clocks' 10 ps, in place of an 18 ps margin for every path,
+# which in release 1.2 also padded 1,081 scan hops under one leaf (63.2 um2).
+proc memory_hold_uncertainty {} {
+    set pins {}
+    foreach cell [get_cells -filter "ref_name =~ fake*"] {
+        foreach name {clk rclk wclk} {
+            set pin [get_pins -quiet [get_full_name $cell]/$name]
+            if {[llength $pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {[llength $pins] != 20} {
+        error "eqm_top ECO: [llength $pins] memory clock pins, 20 expected"
+    }
+    set_clock_uncertainty -setup 30 $pins
+    set_clock_uncertainty -hold 13 $pins
+}
+memory_hold_uncertainty
 source $::env(EQM_ROUTED_REPAIR)
 
 # Shift mode
@@ -21,9 +45,8 @@ source $::env(EQM_ROUTED_REPAIR)
 # functional exceptions stay in force, so that this round keeps the raw resets' bounds. A last
 # functional round then takes back what the shift round cost, with the scan enable open again as
 # the layout flow leaves it.
-# The shift round pads to the flow's HOLD_SLACK_MARGIN (15 ps), not to the functional rounds' 18 ps:
-# the larger margin was set for the memory inputs behind long clock wires, and in the shift round it
-# put hold cells on 1,657 scan inputs (98.3 um2), against 245 (15.9 um2) at 15 ps.
+# The shift round pads to its own margin, EQM_ECO_SHIFT_HOLD_MARGIN: at 18 ps (run top-27) it put
+# hold cells on 1,657 scan inputs (98.3 um2), against 245 (15.9 um2) at 15 ps.
 set functional_hold_margin $::env(EQM_ECO_HOLD_MARGIN)
 set ::env(EQM_ECO_HOLD_MARGIN) $::env(EQM_ECO_SHIFT_HOLD_MARGIN)
 set ::clock_tree_built 1
@@ -32,6 +55,7 @@ source $::env(EQM_ROUTED_REPAIR)
 set ::env(EQM_ECO_HOLD_MARGIN) $functional_hold_margin
 read_sdc $::env(EQM_SDC)
 unset_case_analysis [get_ports scan_en]
+memory_hold_uncertainty
 source $::env(EQM_ROUTED_REPAIR)
 
 # Timing as the ECO leaves it
