@@ -482,7 +482,9 @@ An entry names only what its run checks, and says what was not run or not read.
        from 733.9 um2 to 133.4 um2 and the top's, in top-24, from 199.6 um2 to 132.7 um2. In release
        1.2 (``2b0947b``, run record "Release 1.2") the partition keeps 133.4 um2 and the top has
        200.0 um2, 0.4 um2 over 1.1's: the 18 ps functional hold margin of its routed repair, which
-       took the top's hold at FF to +12.7 ps, added delay cells. Open: the top's 0.4 um2.
+       took the top's hold at FF to +12.7 ps, added delay cells. Commit ``bdc7857`` gives the extra
+       hold to the memory inputs alone, and its run top-29 read 126.7 um2 with the same setup and
+       hold in the sign-off's slack and electrical checks. Open until a release passes with it.
 
 Protocol model counterexamples
 ==============================

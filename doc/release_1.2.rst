@@ -219,7 +219,9 @@ Known limits
 
 * The top's hold cells take 200.0 um2, 0.4 um2 more than release 1.1's 199.6 um2, against the aim of
   no more than 1.1's. The functional hold margin of 18 ps costs the difference (the build of
-  ``40b1277`` had 121.8 um2 at 15 ps, with hold at FF of +9.9 ps).
+  ``40b1277`` had 121.8 um2 at 15 ps, with hold at FF of +9.9 ps). After the release, commit
+  ``bdc7857`` gives the 3 ps to the memory inputs alone; its run top-29 read 126.7 um2 with the same
+  setup and hold in the sign-off's slack and electrical checks, and is not released.
 * Flat timing reads hold at FF of +10.9 ps, 1.0 ps under release 1.1's +11.9 ps. The worst path is
   now a scan hop inside u_port1 (next_cell[11] of channel 36 into channel 37's SI), which is the
   partition's own worst hold (+10.9 ps, against +6.5 ps in 1.1); the top's own worst rose from +11.9

@@ -1570,9 +1570,11 @@ build, and its classes are the same.
 
 Release 1.2's top has 0.4 um2 more hold cell area than release 1.1's: the functional hold margin of
 18 ps, set for the memory inputs, took its hold at FF from +9.9 ps (40b1277) to +12.7 ps, and also
-padded the scan hops, whose cells went from 242 to 1,485. Holding scan_en at 0 in the routed ECO's
-functional rounds, or giving the 18 ps to the memory inputs alone, would take most of them back; it
-was not run.
+padded the scan hops, whose cells went from 242 to 1,485. Since release 1.2 the routed ECO repairs
+hold to 15 ps in both modes and gives only the memories' clock pins 3 ps more hold uncertainty. Run
+top-29 (commit bdc7857, the sign-off's slack and electrical checks only) then read the same setup
+and hold as release 1.2 (+83.7 ps at SS, +12.7 ps at FF) with 126.7 um2 of hold cells; no release
+has been cut from it.
 
 The top's routed ECO runs in the flow's fill stage, which reads the libraries without the barred
 cells, so its repair uses the kit's HB delay cells that no other stage may. Barring them there (run

@@ -129,6 +129,8 @@ top-27  port-22's views, setup 85 ps and hold 18 ps   GDS; sign-off slack and   
         buffered (working copy before 2b0947b)        failed (1 pin)
 top-28  release 1.2 (2b0947b), clean checkout,        GDS; whole sign-off and       +84.3     0          +12.7      not read    0           6,345
         port-23's views, 8 threads                    release PASS
+top-29  port-22's views, hold 15 ps and 3 ps more     GDS; sign-off slack and       +83.7     0          +12.7      not read    0           6,272
+        at the memory clock pins (bdc7857)            electrical only
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -138,7 +140,7 @@ allocation, read-bus and pass-through figures. "Top placement on the partition's
 covers top-7, and "Top layout with an east strip for the link ports" covers top-12. "Closure
 round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and top-15, and
 "Release 1.0" covers port-12 and top-16, and "Release 1.1" covers port-13 to port-16 and top-17
-to top-20. "Hold cell recovery" covers port-17 to port-22 and top-21 to top-27, "Release 1.2"
+to top-20. "Hold cell recovery" covers port-17 to port-22, top-21 to top-27 and top-29, "Release 1.2"
 covers port-23 and top-28, and "Hold cells of release 1.1 by the check that they serve" and "Hold
 cells of release 1.2 by the check that they serve" classify the releases' hold cells.
 

@@ -224,3 +224,31 @@ margin, so the shift round goes back to 15 ps. The slew failure was a BUFx3 of t
 Neither change was run before release 1.2's whole sign-off (run record "Release 1.2", top-28),
 which gave setup +84.3 ps at SS and hold +12.7 ps at FF, passed the clocks and electrical checks,
 and carries 625 hold buffers and 2,431 delay cells (200.0 um2).
+
+After release 1.2: the memory inputs' margin alone
+--------------------------------------------------
+
+Release 1.2's classification (run record "Hold cells of release 1.2 by the check that they serve")
+put the top's largest class on scan hops under one leaf: 1,081 cells (63.2 um2), 944 of them needed
+for the repair's margin only. The routed ECO's functional rounds time the SI pins, because the
+layout flow leaves scan_en open, and their 18 ps margin, meant for the memory inputs, padded the
+hops too. Top-29 (commit ``bdc7857``, on port-22's views, 8 threads) repairs hold to 15 ps in both
+modes and gives only the 20 memory clock pins 3 ps more hold uncertainty in the ECO's session (13
+ps against the clocks' 10 ps). ``signoff run signoff/eqm_top.toml --only slack,electrical``:
+
+==========================  ==================  ==================
+Top                         top-28 (release)    top-29
+==========================  ==================  ==================
+router, setup and hold      +88.8, +18.0 ps     +74.7, +15.2 ps
+setup at SS                 +84.3 ps            +83.7 ps
+hold at FF                  +12.7 ps            +12.7 ps
+electrical                  passed              passed
+hold buffers                625                 636
+delay cells                 2,431               1,158
+hold cell area              200.0 um2 (3.15%)   126.7 um2 (2.02%)
+cell area                   6,344.9 um2         6,271.9 um2
+==========================  ==================  ==================
+
+The worst hold is the same path in both, u_ingress.s2_data[101] into u_data_bank2. Top-29 has had
+no clocks check, no flat timing, no scan shift simulation and no whole sign-off; it is not a
+release.
