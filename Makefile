@@ -297,8 +297,8 @@ ci:
 	$(MAKE) --no-print-directory reset-bench
 	$(MAKE) --no-print-directory reset-bench-selftest
 	$(MAKE) --no-print-directory bench-selftest
-	$(SIGNOFF) run signoff/eqm_port.toml --only lock,design,bench,mutants -j 14
-	$(SIGNOFF) run signoff/eqm_top.toml --only lock,design,bench,mutants -j 14
+	$(SIGNOFF) run signoff/eqm_port.toml --only lock,design,bench,coverage,mutants -j 14
+	$(SIGNOFF) run signoff/eqm_top.toml --only lock,design,bench,coverage,mutants -j 14
 	$(MAKE) --no-print-directory THREADS=8 synth-port
 	$(MAKE) --no-print-directory THREADS=8 gp-port
 	$(MAKE) --no-print-directory THREADS=8 check-port
