@@ -36,6 +36,8 @@ SIM_EXE := poppy
 SIM_THREADS ?= 4
 SIM = $(SIM_EXE) sim --threads $(SIM_THREADS) --seed $(or $(SEED),1)
 SIM_VERILATE = $(SIM_EXE) verilate
+# $(call SIM_RANDOM_START,N,MODULE): every flop of MODULE starts at a random value drawn from N
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
 # Equivalence: $(EQUIV) DIR TOP CLOCK... proves DIR/net/TOP.v equal to DIR/ref/TOP.v, the two files
 # that $(SYNTH) writes
