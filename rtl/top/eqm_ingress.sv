@@ -81,8 +81,9 @@ module eqm_ingress
   output logic init_done
 );
 
-  // Queue words: the length word is {cells, drop, open} and the tail word {first, tail valid, tail}
-  localparam int LENGTH_BITS = PKT_CELLS_W + 2;
+  // Queue words: the length word is {cells, drop to end, drop, open} and the tail word
+  // {first, tail valid, tail}
+  localparam int LENGTH_BITS = PKT_CELLS_W + 3;
   localparam int TAIL_BITS = 2 * CELL_ADDR_W + 1;
   localparam logic [4:0] FULL_BYTES = 5'd31;
 
@@ -173,6 +174,7 @@ module eqm_ingress
   logic [LENGTH_BITS-1:0] length_now;
   logic queue_open;
   logic queue_drop;
+  logic queue_drop_to_end;
   logic [PKT_CELLS_W-1:0] queue_cells;
   logic [PKT_CELLS_W-1:0] cells_after;
   logic pool_ok;
@@ -187,6 +189,7 @@ module eqm_ingress
   logic store;
   logic ends;
   logic new_drop;
+  logic new_drop_to_end;
   logic orphan;
 
   assign length_read = s1_queue[0] ? length_rdata[63:32] : length_rdata[31:0];
@@ -203,7 +206,8 @@ module eqm_ingress
 
   assign queue_open = length_now[0];
   assign queue_drop = length_now[1];
-  assign queue_cells = length_now[LENGTH_BITS-1:2];
+  assign queue_drop_to_end = length_now[2];
+  assign queue_cells = length_now[LENGTH_BITS-1:3];
   assign cells_after = queue_cells + PKT_CELLS_W'(1);
 
   // Free cells left after the cell in stage 3 takes one
@@ -226,15 +230,19 @@ module eqm_ingress
   assign store = accept || framing || continues;
   assign ends = framing || cut_here || s1_eop;
 
-  // The rest of a cut packet is dropped without a count. A framing cell that carries cell_eop leaves
+  // The rest of a packet dropped at its start is dropped without a count up to its end cell, and the
+  // rest of a cut packet up to the queue's next start cell. A framing cell that carries cell_eop leaves
   // nothing to drop, so cells after it count as cells of no packet.
   always_comb begin
     if (starts) begin
-      new_drop = !accept;
+      new_drop = !accept && !s1_eop;
+      new_drop_to_end = !accept && !s1_eop;
     end else if (framing || continues) begin
       new_drop = cut_here || (framing && !s1_eop);
+      new_drop_to_end = 1'b0;
     end else begin
-      new_drop = queue_drop;
+      new_drop = queue_drop && !(queue_drop_to_end && s1_eop);
+      new_drop_to_end = queue_drop_to_end && !s1_eop;
     end
   end
 
@@ -261,7 +269,7 @@ module eqm_ingress
     s2_ends <= ends;
     s2_error <= framing || cut_here;
     s2_bytes <= s1_eop ? s1_bytes : FULL_BYTES;
-    s2_length <= {accept ? PKT_CELLS_W'(1) : cells_after, new_drop, store && !ends};
+    s2_length <= {accept ? PKT_CELLS_W'(1) : cells_after, new_drop_to_end, new_drop, store && !ends};
     s2_data <= s1_data;
   end
 
@@ -353,7 +361,7 @@ module eqm_ingress
       if (commit && (s3_queue[7:6] == 2'(link))) begin
         enq_channel[link] <= s3_queue[5:0];
         enq_first[link] <= s3_first_after;
-        enq_cells[link] <= s3_length[LENGTH_BITS-1:2];
+        enq_cells[link] <= s3_length[LENGTH_BITS-1:3];
         enq_bytes[link] <= s3_bytes;
         enq_error[link] <= s3_error;
       end
