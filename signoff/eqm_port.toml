@@ -242,36 +242,29 @@ reason = "The raw ilk_rx reset reaches only the asynchronous first two stages of
 
 # Core reset into the link domains
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["core_rst"]
-to = ["u_core_reset_tx.meta"]
-gated_by = ["u_tx_reset_tx.release_pipe[1]"]
-reason = "The registered core reset is a level that is held for many core cycles, and it enters ilk_tx_clk through a two-flop synchronizer. That synchronizer is cleared by the synchronized ilk_tx reset of its own domain."
+to = ["u_core_reset_tx.u_first", "u_core_reset_tx.u_second"]
+reason = "The registered core reset clears the two asynchronous stages of a reset bridge in ilk_tx_clk, which keep it while that clock is stopped and release it on the clock's second edge after it falls. The TX side reset register and the clear of the link output's record of open packets read the second stage."
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_rst"]
-to = ["u_core_reset_open.meta"]
-reason = "The registered core reset also enters ilk_tx_clk through a two-flop synchronizer that no reset clears, so that a TX reset leaves the link output's record of open packets alone. The reset is a level held for many core cycles."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst"]
-to = ["u_core_reset_rx.meta"]
-gated_by = ["u_rx_reset_rx.release_pipe[1]"]
-reason = "The registered core reset enters ilk_rx_clk as a level through a two-flop synchronizer, cleared by the synchronized ilk_rx reset."
+scheme = "reset"
+from = ["xoff_core_rst"]
+to = ["u_xoff_sync.u_core_reset_rx.u_first", "u_xoff_sync.u_core_reset_rx.u_second"]
+reason = "The registered core side reset of the XOFF crossing clears the two asynchronous stages of a reset bridge in ilk_rx_clk, so the receive side closes and clears its toggle from the clock's first edge, even after a stop. The receive logic reads the second stage and a register behind it."
 
 # TX FIFO, core_clk to ilk_tx_clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tx_path.u_fifo.publish_code", "u_tx_path.u_fifo.write_alive"]
-gated_by = ["tx_side_rst", "u_tx_path.u_fifo.u_read_reset_owed_sync.q"]
-reason = "The published write pointer crosses as a Gray code that moves at most one line per core edge, so one bit changes at a time, and write_alive is a level. Both synchronizers are cleared by the read side reset, which is the link side reset or the owed write side reset from its own synchronizer."
+gated_by = ["tx_side_rst", "u_tx_path.u_fifo.write_rst_tx"]
+reason = "The published write pointer crosses as a Gray code that moves at most one line per core edge, so one bit changes at a time, and write_alive is a level. Both synchronizers are cleared by the read side reset, which is the link side reset or the registered output of the write side's reset bridge."
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_tx_path.u_fifo.read_reset_owed"]
-reason = "Level flag that holds the read side in reset until the write side has seen it there. Its synchronizer has no reset, so a level set while ilk_tx_clk was stopped still acts when the clock returns."
+scheme = "reset"
+from = ["tx_core_rst"]
+to = ["u_tx_path.u_fifo.u_write_reset_tx.u_first", "u_tx_path.u_fifo.u_write_reset_tx.u_second"]
+reason = "The registered write side reset clears the two asynchronous stages of a reset bridge in ilk_tx_clk, which hold the read side in reset and clear its answer at once, also while the clock is stopped, and release on the clock's second edge after the reset falls."
 
 [[crossing]]
 scheme = "qualified"
@@ -287,8 +280,9 @@ reason = "The read pointer crosses as a Gray code that advances by one line per 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_path.u_fifo.read_alive"]
-reason = "Level that tells the write side the read side is out of reset. Its synchronizer has no reset, so a read side with a stopped clock is never taken as running."
+from = ["u_tx_path.u_fifo.u_read_alive.u_flop"]
+gated_by = ["tx_core_rst"]
+reason = "Level that tells the write side the read side has been reset since the write side's reset began and runs. The flop is cleared asynchronously by the read side's reset bridge, so it reads 0 during every write side reset even with ilk_tx_clk stopped, and its synchronizer is cleared by the write side reset."
 
 # XOFF calendar, ilk_rx_clk and core_clk
 [[crossing]]
@@ -300,8 +294,8 @@ reason = "Request toggle and closed flag of the calendar handshake, each through
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_xoff_sync.acknowledge"]
-gated_by = ["xoff_side_rst"]
-reason = "Acknowledge toggle back to ilk_rx_clk through a two-flop synchronizer, cleared by the receive side reset."
+gated_by = ["xoff_side_rst", "u_xoff_sync.u_core_reset_rx.u_second", "u_xoff_sync.core_rst_rx"]
+reason = "Acknowledge toggle back to ilk_rx_clk through a two-flop synchronizer, cleared by the receive side reset, which is the link side reset or the core side reset through its bridge."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -76,9 +76,8 @@ module eqm_port
   logic tx_link_rst_n_core;
   logic rx_link_rst_n_rx;
   logic rx_link_rst_n_core;
+  logic core_rst_n_tx;
   logic core_rst_tx;
-  logic core_rst_rx;
-  logic core_rst_open;
   logic drain;
   logic flight_empty;
   logic tx_core_rst;
@@ -122,28 +121,16 @@ module eqm_port
     .rst_n_next()
   );
 
-  eqm_sync_bit #(.WIDTH(1)) u_core_reset_tx (
+  // The core reset reaches the TX side through a bridge, which keeps it while ilk_tx_clk is stopped, so
+  // that a core reset, power-up included, acts from the clock's first edge. Its output also clears the
+  // link output's record of open packets, which no TX reset clears.
+  eqm_reset_bridge u_core_reset_tx (
     .clk(ilk_tx_clk),
-    .rst(!tx_link_rst_n_tx),
-    .d(core_rst),
-    .q(core_rst_tx)
+    .rst_level(core_rst),
+    .rst_n(core_rst_n_tx)
   );
 
-  // The link output's record of open packets must outlive a TX reset, so its core reset comes
-  // through a synchronizer of its own that no link reset clears
-  eqm_sync_bit #(.WIDTH(1)) u_core_reset_open (
-    .clk(ilk_tx_clk),
-    .rst(1'b0),
-    .d(core_rst),
-    .q(core_rst_open)
-  );
-
-  eqm_sync_bit #(.WIDTH(1)) u_core_reset_rx (
-    .clk(ilk_rx_clk),
-    .rst(!rx_link_rst_n_rx),
-    .d(core_rst),
-    .q(core_rst_rx)
-  );
+  assign core_rst_tx = !core_rst_n_tx;
 
   // After a link reset the builder is held in reset until every burst picked before it has been
   // presented, so that no burst reaches the link in part
@@ -167,7 +154,7 @@ module eqm_port
   end
 
   always_ff @(posedge ilk_rx_clk) begin
-    xoff_side_rst <= !rx_link_rst_n_rx || core_rst_rx;
+    xoff_side_rst <= !rx_link_rst_n_rx;
   end
 
   // Input registers
@@ -609,7 +596,7 @@ module eqm_port
     .core_rst(tx_core_rst),
     .tx_clk(ilk_tx_clk),
     .tx_rst(tx_side_rst),
-    .open_clear(core_rst_open),
+    .open_clear(core_rst_tx),
     .scan_en(scan_en),
     .cell_valid(cell_valid),
     .cell_data(cell_data),

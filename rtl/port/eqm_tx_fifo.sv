@@ -2,10 +2,9 @@
 // own clock gate. The write side stores up to two lines a cycle, even and odd lines on separate buses, and
 // publishes its pointer one step a cycle so that no more than one bit changes per core edge. The read
 // side sees only lines whose pointer has crossed, and tells its controller whether any later written line
-// holds a control word, which is how the controller knows that a burst is whole. Either side waits after
-// its reset until the other side is running again, and the write side holds the read side in reset
-// through a level until it has seen that reset, so a link clock stopped through a core reset still
-// brings the read side back reset.
+// holds a control word, which is how the controller knows that a burst is whole. The write side's reset
+// reaches the read side through a reset bridge, which keeps it while the link clock is stopped, and the
+// write side runs only once the read side has answered that it has been reset since and runs again.
 module eqm_tx_fifo
   import eqm_pkg::FIFO_LINES;
 (
@@ -177,62 +176,70 @@ module eqm_tx_fifo
 
   assign control_lines_ahead = distance(control_pointer, read_pointer_core);
 
-  // Reset handshake, write side. The chain from the read side is not reset here, so that a read side
-  // whose clock is stopped is never mistaken for one that has been through its reset.
-  logic write_alive;
+  // Reset handshake. The bridge holds the read side in reset from the rise of the write side's reset,
+  // also while tx_clk is stopped. Its output reaches the read logic through a register, so that every
+  // read flop enters reset on the same edge.
+  logic write_rst_n_tx;
+  logic write_rst_tx;
+  logic read_rst;
+
+  eqm_reset_bridge u_write_reset_tx (
+    .clk      (tx_clk),
+    .rst_level(core_rst),
+    .rst_n    (write_rst_n_tx)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    write_rst_tx <= !write_rst_n_tx;
+  end
+
+  assign read_rst = tx_rst || write_rst_tx;
+
+  // Answer to the write side: the read side has been reset since the write side's reset began and has
+  // then run for two edges in a row. The flops clear at once through the bridge, even with tx_clk
+  // stopped, so that a read side that missed the reset is never taken as running. One clean edge is not
+  // enough, because tx_rst is random on the first edges of a clock that has never run.
+  logic read_up;
   logic read_alive;
+
+  eqm_clear_flop u_read_up (
+    .clk    (tx_clk),
+    .clear_n(write_rst_n_tx),
+    .d      (!read_rst),
+    .q      (read_up)
+  );
+
+  eqm_clear_flop u_read_alive (
+    .clk    (tx_clk),
+    .clear_n(write_rst_n_tx),
+    .d      (read_up && !read_rst),
+    .q      (read_alive)
+  );
+
+  logic write_alive;
   logic read_alive_core;
-  logic core_rst_before;
-  logic read_reset_owed;
 
   always_ff @(posedge core_clk) begin
     write_alive <= !core_rst;
-    core_rst_before <= core_rst;
   end
 
   eqm_sync_bit u_read_alive_sync (
     .clk(core_clk),
-    .rst(1'b0),
+    .rst(core_rst),
     .d  (read_alive),
     .q  (read_alive_core)
   );
-
-  // Owed from the first cycle of a write side reset until the read side has been seen in reset. The
-  // flag also crosses to the link side as a level that holds the read side in reset, because a link
-  // clock that was stopped through the write side's reset would otherwise bring back a read side
-  // that never saw it.
-  always_ff @(posedge core_clk) begin
-    if (core_rst && !core_rst_before) begin
-      read_reset_owed <= read_alive_core;
-    end else if (!read_alive_core) begin
-      read_reset_owed <= 1'b0;
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       write_running <= 1'b0;
     end else begin
-      write_running <= !read_reset_owed && read_alive_core;
+      write_running <= read_alive_core;
     end
   end
 
-  // Read side reset. The link side's copy of the owed flag is not reset, so that a level set while its
-  // clock was stopped still resets the read side when the clock starts.
-  logic read_reset_owed_tx;
-  logic read_rst;
-  logic read_running_register;
-
-  eqm_sync_bit u_read_reset_owed_sync (
-    .clk(tx_clk),
-    .rst(1'b0),
-    .d  (read_reset_owed),
-    .q  (read_reset_owed_tx)
-  );
-
-  assign read_rst = tx_rst || read_reset_owed_tx;
-
   // Read side
+  logic       read_running_register;
   logic [5:0] read_pointer;
   logic [5:0] read_advanced;
   logic [5:0] write_code_tx;
@@ -255,10 +262,6 @@ module eqm_tx_fifo
   );
 
   always_ff @(posedge tx_clk) begin
-    read_alive <= !read_rst;
-  end
-
-  always_ff @(posedge tx_clk) begin
     if (read_rst) begin
       read_running_register <= 1'b0;
     end else begin
@@ -266,8 +269,8 @@ module eqm_tx_fifo
     end
   end
 
-  // Idle lines from the first link cycle of the level, one cycle before the register follows it
-  assign read_running = read_running_register && !read_reset_owed_tx;
+  // Idle lines from the first link cycle of a reset, one cycle before the register follows it
+  assign read_running = read_running_register && !read_rst;
 
   assign read_advanced = advance(read_pointer, 2'd1);
 

@@ -5,6 +5,8 @@
 // latest one replacing any older, so the core only ever takes whole calendars that were sent.
 // After its reset the core holds the receive side closed and takes nothing until it has seen that side
 // closed and then open again, so a toggle left over from before a reset of either side is never taken.
+// The core side's reset also reaches the receive side through a reset bridge, which keeps it while rx_clk
+// is stopped, so the receive side closes and clears its toggle on the clock's first edge.
 module eqm_xoff_sync (
   input  logic        rx_clk,
   input  logic        rx_rst,
@@ -17,6 +19,24 @@ module eqm_xoff_sync (
   output logic        cal_received
 );
 
+  // Core side's reset on the receive side. The bridge closes that side at once. The register adds one
+  // edge, because rx_rst can still be random on the third edge of a clock that has never run.
+  logic core_rst_n_rx;
+  logic core_rst_rx;
+  logic rx_reset;
+
+  eqm_reset_bridge u_core_reset_rx (
+    .clk      (rx_clk),
+    .rst_level(core_rst),
+    .rst_n    (core_rst_n_rx)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    core_rst_rx <= !core_rst_n_rx;
+  end
+
+  assign rx_reset = rx_rst || !core_rst_n_rx || core_rst_rx;
+
   // Receive side
   logic        hold_rx;
   logic        rx_open;
@@ -28,7 +48,7 @@ module eqm_xoff_sync (
   logic [63:0] pending;
   logic        pending_valid;
 
-  assign rx_open = !rx_rst && !hold_rx;
+  assign rx_open = !rx_reset && !hold_rx;
   assign rx_idle = request == acknowledge_rx;
 
   always_ff @(posedge rx_clk) begin
@@ -85,7 +105,7 @@ module eqm_xoff_sync (
 
   eqm_sync_bit u_acknowledge_sync (
     .clk(rx_clk),
-    .rst(rx_rst),
+    .rst(rx_reset),
     .d  (acknowledge),
     .q  (acknowledge_rx)
   );
@@ -143,7 +163,7 @@ module eqm_xoff_sync (
     busy_before <= !rx_idle;
   end
 
-  a_sent_frozen: assert property (@(posedge rx_clk) disable iff (rx_rst !== 1'b0)
+  a_sent_frozen: assert property (@(posedge rx_clk) disable iff (rx_reset !== 1'b0)
     !busy_before || sent == sent_before);
 
 endmodule
