@@ -37,7 +37,7 @@ help:
 	@echo "lint sim synth-port synth-top equiv-port gp-port place-port timing-port check-port check-selftest"
 	@echo "route-port final-port views-port early-port early-top picture-port ci model doc"
 	@echo "checks checks-selftest check-views check-views-selftest handoff handoff-selftest signoff"
-	@echo "reset-bench reset-bench-selftest bench-selftest sim-rtl"
+	@echo "reset-bench reset-late reset-bench-selftest bench-selftest sim-rtl"
 
 # Lint, with the memories' models and the kit's cells as the testbench compiles them
 LINT := verilator --lint-only --timing --timescale 1ns/1ps -Wno-SPECIFYIGN

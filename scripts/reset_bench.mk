@@ -18,7 +18,7 @@ define reset_run
 endef
 
 # Every run goes ahead even when an earlier one fails, and the target fails at the end if any did
-.PHONY: reset-bench reset-bench-selftest
+.PHONY: reset-bench reset-late reset-bench-selftest
 reset-bench:
 	rm -rf $(RESET_BENCH)/runs
 	mkdir -p $(RESET_BENCH)/runs
@@ -32,7 +32,41 @@ reset-bench:
 	    grep -h '^FIGURE' $(RESET_BENCH)/runs/$$run.log || true; \
 	    [ $$verdict = pass ] || grep -h -m 5 'BENCH FAIL' $(RESET_BENCH)/runs/$$run.log || true; \
 	done; \
+	$(MAKE) --no-print-directory reset-late || status=1; \
 	exit $$status
+
+# Power-up runs with one link clock held low until the block has run for a while, each from its own
+# random start state of eqm_top, drawn from the run's seed. They go side by side, LATE_JOBS at a
+# time with one simulator thread each. One run again: make reset-late LATE_CLOCKS=tx3 LATE_SEEDS=7
+LATE_CLOCKS := tx0 tx1 tx2 tx3 rx0 rx1 rx2 rx3
+LATE_SEEDS := $(shell seq 1 16)
+LATE_JOBS ?= 8
+RESET_LATE := $(RESET_BENCH)/late
+LATE_VERDICTS := $(foreach clock,$(LATE_CLOCKS),$(foreach seed,$(LATE_SEEDS),$(RESET_LATE)/$(clock)_$(seed).verdict))
+
+reset-late:
+	rm -rf $(RESET_LATE)
+	mkdir -p $(RESET_LATE)
+	$(call reset_files,$(RESET_RTL),$(RESET_LATE)/files.f)
+	@echo "reset-bench: $(words $(LATE_VERDICTS)) late clock runs, $(LATE_JOBS) at a time"; \
+	start=$$(date +%s%N); \
+	$(MAKE) --no-print-directory -s -j $(LATE_JOBS) SIM_THREADS=1 $(LATE_VERDICTS); \
+	elapsed=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	failed=$$({ grep -l FAIL $(LATE_VERDICTS) || true; } | sed 's|.*/||; s|\.verdict$$||'); \
+	echo "reset-bench: $(words $(LATE_VERDICTS)) late clock runs, $$(echo $$failed | wc -w) failed, in $$((elapsed / 10)).$$((elapsed % 10)) s"; \
+	for run in $$failed; do \
+	    echo "reset-bench: late_$${run%_*} FAIL from start state $${run#*_} (make reset-late LATE_CLOCKS=$${run%_*} LATE_SEEDS=$${run#*_})"; \
+	    grep -h -m 5 'BENCH FAIL' $(RESET_LATE)/$$run.log || echo "    the simulator failed the run: $(RESET_LATE)/$$run.log"; \
+	done; \
+	[ -z "$$failed" ]
+
+# The seed is the bench's and the start state's, and a failing run only writes FAIL
+$(RESET_LATE)/%.verdict:
+	clock=$(word 1,$(subst _, ,$*)); seed=$(word 2,$(subst _, ,$*)); \
+	if $(SIM) -f $(@D)/files.f --top eqm_reset_tb --timescale 1ns/1ps $(call SIM_RANDOM_START,$$seed,eqm_top) \
+	        +test=late_$$clock +seed=$$seed > $(@D)/$*.log 2>&1 \
+	    && tail -n 1 $(@D)/$*.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(@D)/$*.log; then \
+	    echo pass > $@; else echo FAIL > $@; fi
 
 # The self-test's cases run in bench-selftest's loop, with the patched RTL copy in the build folder.
 # The tx_reset cases each break one rule of the link output after a TX reset.
