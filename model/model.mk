@@ -30,8 +30,7 @@ model_edit_tx_reset_three_bursts := -e 's/^  BURSTS: 2;/  BURSTS: 3;/' -e '/^liv
 model_source_tx_reset_three_channels := model/tx_reset.m
 model_edit_tx_reset_three_channels := -e 's/^  CHANNELS: 2;/  CHANNELS: 3;/' -e 's/^  PACKETS: 2;/  PACKETS: 1;/'
 model_source_tx_reset_stopped_clock := model/tx_reset.m
-model_edit_tx_reset_stopped_clock := -e 's/KNOWN_LIMIT: true/KNOWN_LIMIT: false/' \
-  -e 's/CORE_RESET_WITH_CLOCK: true/CORE_RESET_WITH_CLOCK: false/'
+model_edit_tx_reset_stopped_clock := -e 's/CORE_RESET_WITH_CLOCK: true/CORE_RESET_WITH_CLOCK: false/'
 
 # runs that must find an error, each with one design rule broken
 MODEL_FAIL := queue_protocol_no_retained_tail queue_protocol_early_free_only \
@@ -40,7 +39,7 @@ MODEL_FAIL := queue_protocol_no_retained_tail queue_protocol_early_free_only \
   ingress_pipeline_no_init ingress_pipeline_low_reserve ingress_pipeline_aged_count_low_reserve \
   tx_reset_record_from_writes tx_reset_no_sop_set tx_reset_no_closing tx_reset_early_bursts \
   tx_reset_record_cleared tx_reset_mark_in_reset_only tx_reset_closing_skips_xoff \
-  tx_reset_known_limit
+  tx_reset_known_limit tx_reset_stopped_clock_known_limit
 
 model_source_queue_protocol_no_retained_tail := model/queue_protocol.m
 model_edit_queue_protocol_no_retained_tail := -e 's/RETAIN_TAIL: true/RETAIN_TAIL: false/'
@@ -81,6 +80,9 @@ model_source_tx_reset_closing_skips_xoff := model/tx_reset.m
 model_edit_tx_reset_closing_skips_xoff := -e 's/CLOSE_IN_XOFF: true/CLOSE_IN_XOFF: false/'
 model_source_tx_reset_known_limit := model/tx_reset.m
 model_edit_tx_reset_known_limit := -e 's/KNOWN_LIMIT: true/KNOWN_LIMIT: false/'
+model_source_tx_reset_stopped_clock_known_limit := model/tx_reset.m
+model_edit_tx_reset_stopped_clock_known_limit := -e 's/KNOWN_LIMIT: true/KNOWN_LIMIT: false/' \
+  -e 's/CORE_RESET_WITH_CLOCK: true/CORE_RESET_WITH_CLOCK: false/'
 
 MODEL_LOGS := $(MODEL_PASS:%=$(MODEL_BUILD)/%.log) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.log)
 

@@ -5,9 +5,9 @@
 -- the builder's words. A burst is written into the FIFO whole with its closing word, and on the
 -- wire it is open from its burst control word until its closing word. The lines that the link side
 -- may still send from its old state before a reset reaches it are at most two burst steps. The
--- record clear of a core reset with the link clock running is taken in the step in which the link
--- side enters reset, although its synchronizer may resolve one link edge apart. Closing bursts go
--- out in any order of the open channels, which includes the lowest first.
+-- record clear of a core reset, with the link clock running or stopped, is taken in the step in
+-- which the link side enters reset. Closing bursts go out in any order of the open channels, which
+-- includes the lowest first.
 
 const
   CHANNELS: 2;
@@ -26,9 +26,9 @@ const
   MARK_DURING_DRAIN: true;
   CLOSE_IN_XOFF: true;
 
-  -- The core reset's known limit lets a channel that a core reset with the link clock running left
-  -- open see a start of packet. It is off in a run that must fail, and off in a run that must pass
-  -- with core resets only while the link clock is stopped.
+  -- The core reset's known limit lets a channel that a core reset left open see a start of packet.
+  -- It is off in the runs that must fail, with core resets at any time and only while the link
+  -- clock is stopped.
   KNOWN_LIMIT: true;
   CORE_RESET_WITH_CLOCK: true;
 
@@ -261,9 +261,7 @@ begin
     old_steps := OLD_STEPS;
   end;
   link_due := true;
-  if clock then
-    record_clear_due := true;
-  end;
+  record_clear_due := true;
 end;
 
 startstate "power-up"
@@ -491,8 +489,8 @@ begin
     clear_record();
   end;
 
-  -- A core reset with the link clock running clears the record, so the channels that the receiver
-  -- still has open are never closed and may see a start of packet (the known limit).
+  -- A core reset clears the record, so the channels that the receiver still has open are never
+  -- closed and may see a start of packet (the known limit).
   if record_clear_due then
     clear_record();
     for c: channel_t do
@@ -620,11 +618,11 @@ cover "a second TX reset during the closings"
 cover "a TX reset overlaps a core reset with the link clock running"
   CORE_RESET_WITH_CLOCK -> (tx_reset & link_due & record_clear_due);
 
-cover "a core reset with the link clock stopped keeps the record"
-  !clock & link_due & !record_clear_due & !tx_reset & exists c: channel_t do open_record[c] end;
+cover "a core reset with the link clock stopped, its record still to clear"
+  !clock & link_due & record_clear_due & !tx_reset & exists c: channel_t do open_record[c] end;
 
 cover "the known limit: a packet left open by a core reset"
-  (KNOWN_LIMIT & CORE_RESET_WITH_CLOCK) -> exists c: channel_t do receiver[c].excused end;
+  KNOWN_LIMIT -> exists c: channel_t do receiver[c].excused end;
 
 cover "a burst picked after the link side's reset is written before the core side sees it"
   link_reset & core_due & fifo_count > 0;
