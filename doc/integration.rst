@@ -50,11 +50,11 @@ the link clocks, which go straight to their partition, so their insertion is the
 
 A link clock may stop, for example while its PCS is down. Its link then sends nothing, the core stops
 picking for it as soon as its reset is asserted, and the other links go on. A core reset while a link
-clock is stopped reaches the link side as a level that waits for the clock, so the chip need not hold
-the link's resets through the stop. When ilk_tx_clkN starts again, up to two lines may still come from
-before the reset, and then the link sends idle lines until the partition runs again. When ilk_rx_clkN
-starts again, every channel of the link stays XOFF until a calendar sent after the restart has
-crossed. The specification gives the details under Resets.
+clock is stopped reaches the link side through a reset bridge that keeps it until the clock starts, so
+the chip need not hold the link's resets through the stop. When ilk_tx_clkN starts again, up to two
+lines may still come from before the reset, and then the link sends idle lines until the partition
+runs again. When ilk_rx_clkN starts again, every channel of the link stays XOFF until a calendar sent
+after the restart has crossed. The specification gives the details under Resets.
 
 Resets
 ======
@@ -363,10 +363,11 @@ Known limits
 ============
 
 A core reset cuts a burst on the wire without its closing control word, and the receiver sees a
-CRC24 error on it. With the link clock running, the core reset also clears the link output's record
-of open packets, so no closing burst follows, and the receiver sees the channel's next burst start
-after one without an end, and must treat that as an error. This holds too for a TX reset that
-overlaps a core reset. If the link clock is stopped through the whole core reset, the record is kept
-and the link closes the open packets when its clock starts.
+CRC24 error on it. The core reset also clears the link output's record of open packets, with the link
+clock running or stopped through the whole reset, so no closing burst follows, and the receiver sees
+the channel's next burst start after one without an end, and must treat that as an error. This holds
+too for a TX reset that overlaps a core reset. A record kept through a core reset with the clock
+stopped can't be told from the random record of a clock that has not run since power-up, so the core
+reset clears both.
 
 Timing figures on memory paths rest on the kit's typical-only memory views and are estimates.

@@ -255,16 +255,16 @@ the error end.
 
 While a reset clears link N's TX FIFO, the link sends idle lines, and LINK_STATUS bit 0 of partition
 N and STATUS bit 4+N read 0 until both sides run again. If ilk_tx_clkN is stopped through a core
-reset, the link side resets itself when the clock starts, with no TX reset needed. The lines sent at
-the first two rising edges of the clock may still continue what the link was sending when it stopped,
-and the line of the third edge is idle. From the fourth edge the link sends the closing bursts
-described below, for the packets that the receiver still has open, and then idle lines until both
-sides run again. No line stored before the reset is sent after that, and link N runs again within about 7 link cycles and 7 core cycles of
-the clock's first edge. While the clock stays stopped, the two status bits read 0 and no burst is
-picked for link N.
+reset, or has not run since power-up, the link side resets itself when the clock starts, with no TX
+reset needed. The lines sent at the first two rising edges of the clock may still continue what the
+link was sending when it stopped, and for a clock that has not run since power-up they are undefined.
+From the third edge the link sends idle lines until both sides run again. The core reset has cleared
+the record of open packets, so no closing burst follows (see below). No line stored before the reset
+is sent after that, and link N runs again within about 7 link cycles and 7 core cycles of the clock's
+first edge. While the clock stays stopped, or has not run since power-up, the two status bits read 0
+and no burst is picked for link N.
 
-After a TX reset of link N, or after the link side resets itself as above, the receiver sees the
-following, in this order:
+After a TX reset of link N, the receiver sees the following, in this order:
 
 #. idle lines while the link side is in reset. A burst that was on the wire stops without its closing
    word, and the idle word after it carries a CRC24 that does not cover its data.
@@ -280,9 +280,9 @@ A packet that the reset broke, and that still has bursts in its queue, goes out 
 burst's SOP set to 1 and its CRC24 corrected, and ends with an error end of packet. Its bursts can
 interleave with those of other channels as usual. No burst with SOP 0 ever reaches a channel that has
 no open packet at the receiver, and every packet open at the receiver before the reset ends with an
-error end of packet. A core reset with the link clock running clears the record of open packets, so
-after it, and after a TX reset that overlaps it, no closing burst is sent. The specification lists this
-as a known limit of the core reset.
+error end of packet. A core reset clears the record of open packets, with the link clock running or
+stopped, so after it, and after a TX reset that overlaps it, no closing burst is sent. The
+specification lists this as a known limit of the core reset.
 
 XOFF input
 ----------

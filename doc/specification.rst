@@ -644,9 +644,12 @@ Crossings
    * - From, to
      - Scheme
    * - core_clk to ilk_tx_clk
-     - the TX FIFO above, and the registered core reset, which enters the link clock through two
-       two-flop synchronizers. One is cleared by the link's TX reset and resets the link side. The other
-       has no reset and clears only the link output's record of open packets (see Resets).
+     - the TX FIFO above, with the write side's reset through a reset bridge, and the registered core
+       reset through a reset bridge of its own, which resets the link side and clears the link
+       output's record of open packets (see Resets).
+   * - core_clk to ilk_rx_clk
+     - the core side's reset of the XOFF handshake through a reset bridge, and its hold level through
+       a two-flop synchronizer with no reset.
    * - ilk_rx_clk to core_clk
      - request and acknowledge toggles, each through two flops. The sent calendar stays frozen until the
        acknowledge returns, and a newer calendar waits in a pending register, so the latest one still
@@ -733,40 +736,43 @@ Each reset alone
        calendar has crossed after the reset.
 
 Either of the two resets of a FIFO or handshake clears both of its ends. After its own reset, the write
-side of the TX FIFO holds until it has seen the read side's reset both assert and end, and the read side
-holds until it sees the write side out of reset, so the order and the overlap of the two resets do not
-matter. After a link TX reset, the core side also holds the builder in reset until every burst picked
+side of the TX FIFO holds until the read side has answered that it has been reset since and runs
+again, and the read side holds until it sees the write side out of reset, so the order and the overlap
+of the two resets do not matter. After a link TX reset, the core side also holds the builder in reset until every burst picked
 before the reset has been handed over, so that no burst reaches the link in part. Meanwhile the read
 issue counts the builder as 80 free words, so that those reads finish and their cells are freed.
 
-The write side carries its reset to the link side as a level. From the first core cycle of a write side
-reset until it has seen the read side in reset, the write side owes the read side a reset. The owed
-flag is a register that crosses through a two-flop synchronizer on the link clock, which no reset
-clears, and while the link copy is set the read side is held in reset and the link sends idle lines.
-A level set while the link clock is stopped therefore waits in the synchronizer and resets the read
-side when the clock starts, with no TX reset needed. The flag clears once the read side's own alive
-flag, also a register, has crossed back at 0, and the read side then waits for the write side as
-after any reset. Both crossings are single bits from registers, so neither can glitch, and a clock
-that stops on either side only delays the handshake. A TX reset reaches the read side by itself, and
-with both clocks running the level rises and falls inside it, so a TX reset alone behaves as it did
-without the level. The level clears at most about 15 ns after the raw TX reset falls and its link copy
-8 ns later, while the link side stays in reset for at least 28 ns at the minimum length.
+The write side carries its reset to the link side through a reset bridge (eqm_reset_bridge): two of
+the kit's flops with an asynchronous clear, cleared by the registered reset level and released on the
+link clock's second edge after the level falls. The bridge reads low from the level's rise, with the
+link clock running or stopped, so a write side reset that meets a stopped clock, power-up included,
+waits in the bridge and resets the read side from the clock's first edges, with no TX reset needed.
+A register after the bridge carries the reset to the read logic, so that every read flop enters reset
+on the same edge, and the link sends idle lines meanwhile. The read side answers through two flops
+that the bridge clears at once and that rise only after two read-side edges in a row out of reset.
+The write side runs only once that answer has crossed back through a synchronizer that its own reset
+clears. An answer therefore never comes from a register that has not been clocked since the reset,
+and two clean edges are asked for because on the first edges of a clock that has never run the link
+side's own TX reset is still random, until the one held in its synchronizer lands. A TX reset
+reaches the read side by itself, and a clock that stops on either side only delays the handshake.
 
 A TX reset loses the lines in the FIFO and every burst picked before it, so the core cannot know
 which packets the receiver has open. The link output therefore keeps that record itself, from the words
 that it sends. It holds one open bit for each of the 64 channel numbers. A burst control word sets the
 bit of its channel, and a control word whose EOP_Format is not 4'b0000 clears the bit of the burst
 that it closes. A burst cut by the reset leaves its bit set, because the idle words that follow it
-close nothing. Only a core reset clears the record, through a two-flop synchronizer of its own on the
-link clock that no link reset clears, so a TX reset finds the record as the receiver last saw it.
+close nothing. Only a core reset clears the record, through the core reset's bridge on the link clock,
+which no link reset touches, so a TX reset finds the record as the receiver last saw it. The bridge
+clears the record from the clock's first edge after a core reset, also one met with the clock
+stopped.
 Lines that were in the FIFO but never sent leave no trace in it, which is why the record follows the
 wire and not the writes into the FIFO. A record kept at the writes would open channels whose bursts
 the reset then discards, and the closing burst on such a channel would be a continuation that the
 receiver cannot place.
 
-After each reset of the TX side (its own reset, the core reset, or the level that a core reset leaves
-for a stopped link clock), the output closes every channel that is open in the record before it sends
-any line from the FIFO. A closing burst is one line followed by an idle line, so that it fills the
+After each reset of the TX side, the output closes every channel that is open in the record before it
+sends any line from the FIFO. After a core reset the record is empty, so only a TX reset without a
+core reset leads to closing bursts. A closing burst is one line followed by an idle line, so that it fills the
 four word slots of the shortest burst:
 
 .. list-table::
@@ -831,20 +837,26 @@ closing burst of a channel whose packet still has bursts to come, because the li
 core's flags without a further crossing, and the rest may be held up by XOFF for any time. No register
 counts the closing bursts or the bursts whose SOP was set.
 
-If the link clock is stopped through a core reset, the level takes two link clock edges to cross
-when the clock starts. The lines registered at those two edges still come from the read side's old
-state, so a burst that was on the wire when the clock stopped may go on for up to two lines. From the
-third edge the link sends an idle line, from the fourth the closing bursts of the packets that the
-receiver has open, since the record of open packets missed the core reset, and then idle lines. The
-read side never sends a line from before the reset again. The TX side runs again, and the partition picks for the link again, within about 7 link cycles
-and 7 core cycles of the clock's first edge. While the clock stays stopped, the TX side reports that it is not
-running and the partition picks nothing for that link.
+If the link clock is stopped through a core reset, the bridges hold the reset for the link side,
+which enters it on the clock's second edge. The line registered at the first edge still comes from
+the old state, so a burst that was on the wire when the clock stopped may go on for a line, and for a
+clock that has not run since power-up that line is undefined. From the second edge the link sends
+idle lines. The core reset has cleared the record of open packets, so no closing burst follows (the
+known limit below), and the read side never sends a line from before the reset again. The TX side
+runs again, and the partition picks for the link again, within about 7 link cycles and 7 core cycles
+of the clock's first edge. The answer rises at the 5th edge after a core reset alone and at the 7th
+when a TX reset was held through the stop, as at power-up, and the write side runs 3 to 4 core cycles
+later. While the clock stays stopped, or has not run since power-up, the TX side reports that it is
+not running and the partition picks nothing for that link.
 
 The XOFF crossing uses the same scheme for the receive side (eqm_xoff_sync). After its own
 reset the core holds the receive side closed through a level that no receive reset clears, and takes
-no request until it has seen that side closed and open again. The receive side clears its request
-toggle and pending calendar while it is closed. A core reset with ilk_rx_clk stopped therefore keeps
-every channel XOFF until a calendar sent after the clock starts has crossed.
+no request until it has seen that side closed and open again. The core side's reset also reaches the
+receive side through a bridge and a register after it, so that side is closed from the clock's first
+edge after any core or receive reset, even one met with the clock stopped, and clears its request
+toggle, pending calendar and acknowledge copy there. A core reset with ilk_rx_clk stopped, or a
+receive clock that has not run since power-up, therefore keeps every channel XOFF until a calendar
+sent after the clock starts has crossed.
 
 A burst that is on the wire when its TX FIFO is cleared stops without its closing control word. The
 next word is an idle control word whose CRC24 does not cover the cut burst's data, so the receiver
@@ -853,11 +865,11 @@ reset with the link clock running clears the record of open packets along with t
 and no error end of packet can follow, because the core no longer knows the packet. The receiver then
 sees the channel's next burst with SOP after one without EOP, which it must treat as an error. We list
 this as a known limit of the core reset, and it applies as well to a TX reset that overlaps a core
-reset with the link clock running. The change that closes packets after a TX reset does not
-cover it, because the record must start cleared at power-up, when the core reset is the only reset
-that the block sees with both clocks running. If the link clock is stopped through the whole core
-reset, its synchronizer never sees the reset and the record is kept, so the output closes the open
-packets when the clock starts, as after a TX reset.
+reset. The change that closes packets after a TX reset does not cover it, because the record must
+start cleared at power-up, when the core reset is the only reset that the block is sure to see. The
+limit also holds when the link clock is stopped through the whole core reset. The bridge clears the
+record when the clock starts, since a record kept through such a reset cannot be told from the
+random record of a clock that has not run since power-up.
 
 Minimum lengths
 ---------------
