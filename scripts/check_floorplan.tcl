@@ -593,7 +593,7 @@ foreach inst $flops {
         continue
     }
     set sources [lmap source $sources {expr {[domain_of $source] ne "" ? $source : [continue]}}]
-    if {[llength $sources] > 3} {
+    if {[llength $sources] > 4} {
         continue
     }
     set own [dict get $domain $inst]
