@@ -996,20 +996,21 @@ channel's open or closed state with the packet that it holds. TX resets, core re
 clock running or stopped, XOFF and the link clock change at any time, the core and link sides see a
 TX reset in either order, and the link may send two more bursts from its old state before a reset
 reaches it. The receiver must never see a continuation on a closed channel, and never a start of
-packet on an open channel unless a core reset with the link clock running has cleared the record
-while the channel was open (the known limit). Every packet that it takes without error must have been
+packet on an open channel unless a core reset has cleared the record while the channel was open (the
+known limit). Every packet that it takes without error must have been
 sent whole and in order. Once the link is past a reset and its closings, no channel that was open at
 the reset may still be open, and a packet begun before a TX reset may be open only while a burst of it
 is still to go out. The model leaves out cells, bytes, CRC24 values, deficits, the calendar handshake
 and the channel map, lets the closings go in any order, and clears the record in the step in which the
-link side enters a core reset, where the RTL's two synchronizers can resolve one link edge apart.
+link side enters a core reset, with the link clock running through the reset or stopped.
 
-Eight variants each break one rule and must fail: the record kept at the FIFO writes, no SOP set on a
+Nine variants each break one rule and must fail: the record kept at the FIFO writes, no SOP set on a
 continuation, no closing bursts, FIFO bursts before the closings end, the record cleared by a TX reset,
 marking only while the reset is asserted, closings that skip channels in XOFF, and the known limit
-left unexcused. Each fails within a second. Which counterexample a failing variant finds depends on
-the race between the checker's four threads, so its message can change from run to run. The passing
-runs of ``make model`` at c9bf3b1 (27 runs in 10 min 9 s at 4 threads):
+left unexcused, with core resets at any time and with core resets only while the link clock is
+stopped. Each fails within a second. Which counterexample a failing variant finds depends on the
+race between the checker's four threads, so its message can change from run to run. The passing
+runs of ``make model`` at efdea14 (29 runs in 839 s at 4 threads, beside other jobs):
 
 .. list-table::
    :header-rows: 1
@@ -1021,26 +1022,28 @@ runs of ``make model`` at c9bf3b1 (27 runs in 10 min 9 s at 4 threads):
      - Time
    * - TX reset, with the liveness check
      - no error, covers hit
-     - 4,375,756
-     - 47 s
+     - 4,167,876
+     - 96 s
    * - TX reset, three bursts a packet, no liveness check
      - no error, covers hit
-     - 48,972,464
-     - 133 s
+     - 47,760,840
+     - 166 s
    * - TX reset, three channels of one packet
      - no error, covers hit
-     - 1,857,440
-     - 39 s
-   * - TX reset, core resets only with the link clock stopped, no known-limit allowance
-     - no error
-     - 2,413,572
-     - 23 s
+     - 1,774,028
+     - 49 s
+   * - TX reset, core resets only with the link clock stopped
+     - no error, covers hit
+     - 4,167,876
+     - 46 s
 
-The last run shows that the known limit comes only from a core reset with the link clock running.
-The covers include both cases of review case R3-3, a packet whose first burst is on the wire and whose
-second is not yet picked, closings due on every channel at once, a closing due on a channel in XOFF,
-a second TX reset during the closings, a TX reset overlapping a core reset, and a core reset with the
-link clock stopped that keeps the record.
+The last run reaches the same states as the first, since a core reset now clears the record whether
+the link clock runs through it or not. Its twin without the known-limit allowance must fail, and does,
+so the known limit now comes from a core reset with the link clock stopped as well. The covers include
+both cases of review case R3-3, a packet whose first burst is on the wire and whose second is not yet
+picked, closings due on every channel at once, a closing due on a channel in XOFF, a second TX reset
+during the closings, a TX reset overlapping a core reset, and a core reset with the link clock
+stopped whose record clear waits for the clock.
 
 The models run with these rules. Those that the ports can see are part of the sections above. The
 stages are those of the model, and the RTL differs from them as given after the list.
