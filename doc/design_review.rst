@@ -439,8 +439,11 @@ An entry names only what its run checks, and says what was not run or not read.
        QUANTUM 16 and 256-byte bursts needs 16 replenishments, 32 cycles, between bursts, while a burst
        leaves every 19.3 cycles at full rate, so the link runs at about 60%.
      - minor
-     - The specification gives the minimum quantum for full rate, 32 bytes for 256-byte bursts.
-     - Specified under Deficit round robin, as a derivation. No run measures the rate of a channel alone with a quantum under 32 bytes.
+     - The specification gives the minimum quantum for full rate, 64 bytes for 256-byte bursts, since
+       a burst of three to eight cells is charged only about 7 cycles after its pick. At 16 the link
+       runs at 46%, not 60%.
+     - Specified under Deficit round robin, with the rates that the workload run measures for a
+       channel alone at QUANTUM 16 to 64.
    * - R4-1
      - The release 1.1 note (Tests) and R3-3 say that every directed case of link_reset,tx_reset
        fails on release 1.0's RTL, but no record quoted a failing line, so no shown run supported the

@@ -94,9 +94,18 @@ We suggest this order at power-up.
 4. Program RESERVE, and QUANTUM, LIMIT and CHANNEL_MAP of each partition. A core reset returns every
    register to its reset value, so this step follows every core reset. Each link's map must be
    one-to-one, and an entry may be changed later only while its queue is idle. A channel alone on its
-   link needs a QUANTUM of at least 32 bytes to hold the link at full rate with 256-byte packets.
+   link needs a QUANTUM of at least 64 bytes to hold the link at full rate with 256-byte packets.
 5. Send a complete calendar on each link's XOFF input. A link sends no burst until it has received one
    after its last receive or core reset, and STATUS bits 11:8 show which links have.
+
+A link clock may also start at any time after the resets are released, for example when the link's
+PCS locks after the chip's reset. Its link side then comes up as after a core reset met with that
+clock stopped. Until ilk_tx_clkN has run, LINK_STATUS bit 0 of partition N and STATUS bit 4+N read 0
+and nothing is picked for link N, while its queues keep their cells. When it starts, the lines of its
+first two edges are undefined, then the link sends idle lines, no closing burst, and from about 7
+link cycles and 7 core cycles after the first edge the bursts picked for it. Until ilk_rx_clkN has
+run, every channel of link N is XOFF, and when it starts, a calendar is taken from the 5th to 7th edge
+on (the interface's XOFF input), so the receive layer must send its calendar after the start.
 
 A core reset loses every stored cell. A link's TX reset loses the bursts in that link's FIFO. After
 it the link closes every packet open at the receiver with a short burst that carries an error end of

@@ -293,7 +293,27 @@ latest calendar that has crossed is 1. The crossing and its reaction time are gi
 specification under Crossings. A calendar can be skipped when a newer one arrives first, but every
 calendar that the block uses is one that was sent. After a core reset or a receive reset, every
 channel of link N is XOFF until a calendar sent after the reset has crossed, even when ilk_rx_clkN is
-stopped through the reset.
+stopped through the reset or has not run since power-up. A calendar presented before the first edge
+of its range below is ignored, one presented at the last edge or later is taken, and one in between
+is taken or ignored as the synchronizers resolve. Edges are rising edges of ilk_rx_clkN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Counted from
+     - Edge
+     - Source
+   * - the rise of ilk_rx_rst_nN, clock running
+     - 6 to 8
+     - reset bench, run alone: first taken at 6 on every link, and every calendar from the 8th taken
+   * - the rise of core_rst_n, clock running
+     - 6 to 8
+     - reset bench, run alone: first taken at 7. The 8 is derived from the RTL.
+   * - the first edge of ilk_rx_clkN after it was stopped through either reset, or has not run
+       since power-up
+     - 5 to 7
+     - derived from the RTL, not measured
 
 Pass-through
 ------------

@@ -357,12 +357,41 @@ replenishment is always seen before the next one is decided. A channel whose cou
 falls to zero has its deficit set to zero. QUANTUM[c] at 0 therefore stops channel c once its deficit
 is used up, while the other channels go on.
 
-A small quantum also limits a channel that is alone on its link. Its 256-byte burst takes 256 / QUANTUM
-replenishments, at least two cycles apart, and the charge, the deficit and the registered eligibility
-add about three cycles before the next pick. At full rate a burst leaves every 19.3 core cycles, so
-eight replenishments are the most that fit, and QUANTUM must be at least 32 bytes for a channel alone
-to hold its link at full rate with 256-byte bursts. With QUANTUM at 16 the link runs at a little over
-half its rate. This follows from the rule above and has not been measured.
+A small quantum also limits a channel that is alone on its link. Its 256-byte burst is charged only
+when its walker finds the last cell, and the 256 / QUANTUM replenishments then follow at least two
+cycles apart before the next pick. The rates that the workload run measures with
+``+lone_quantum=N`` (seed 1, below) fit a burst time of about 11 + 2 x 256 / QUANTUM core cycles to
+within 3 points, that is, a charge that lands about 7 cycles after the pick and a next pick about 4
+cycles after the last replenishment. At full rate a burst leaves every 19.3 core cycles, so four
+replenishments are the most that fit, and QUANTUM must be at least 64 bytes for a channel alone to
+hold its link at full rate with 256-byte bursts. At 32 a burst takes about 27 cycles, and at 16 the
+link runs at under half its rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - QUANTUM of the lone channel (bytes)
+     - Link words busy
+     - Link rate (Gb/s)
+   * - 16
+     - 46.1%
+     - 45.4
+   * - 32
+     - 73.7%
+     - 72.6
+   * - 40
+     - 83.4%
+     - 82.2
+   * - 48
+     - 91.7%
+     - 90.3
+   * - 56
+     - 97.1%
+     - 95.6
+   * - 64, and 512 (the reset value)
+     - 100%
+     - 98.5
 
 A channel with a deficit of 1 can still send a 256-byte burst, so in operation the deficit stays above
 -256 and never exceeds the channel's quantum (at most 4,095). The 14-bit deficit saturates, but in
@@ -627,8 +656,10 @@ A burst reaches the TX pins later, by the crossing and, for a burst longer than 
 store it whole. We expect a one-cell burst to reach the pins 13 to 15 core cycles after its pick and
 a 256-byte burst 26 to 28. The testbench reports the latency at the pins counted from the end cell's
 transfer on the cell bus, since the pick is not visible at the ports. That adds the ingress pipeline,
-the commit and the channel's first link read. The same workload run gives 28 core cycles for a
-one-cell packet and 48 for a 256-byte packet, each on an idle block.
+the commit and the channel's first link read. On an idle block the workload run gives 26 to 28 core
+cycles for a one-cell packet and 47 to 48 for a 256-byte packet, counted to the first data word at
+the pins and rounded up, over seeds 1 to 64, which draw the link clocks' phases. These are typical
+figures, not limits.
 
 A chain walks at one cell per two cycles, about 0.46 cells per cycle with write conflicts, against the
 0.415 that a link at full rate needs. The second walker keeps reads ahead when several channels are
@@ -669,6 +700,15 @@ allows for one handshake already in flight (4 core cycles to reach the core and 
 acknowledge, one of which has passed), the calendar's own crossing (4 core cycles), the mask (4), the
 eligibility register and the pick, with one receive cycle of margin. A burst picked before the change
 is sent whole.
+
+From its pick, a burst's control word reaches the TX pins last when the read issue's queue and the
+TX FIFO are both full. The queue then holds up to three bursts ahead of it, 8.5 lines each at 256
+bytes, and the FIFO up to 20 lines, which the link sends at one line a link cycle, so 45.5 lines go
+out first (118.2 ns at 384.8 MHz). The burst is written while they drain, and the first line's
+crossing and the output register add about 5 link cycles, for at most about 50 link cycles (130 ns)
+from the pick. A receiver must therefore take the bursts of a channel for up to 26.0 + 130 = 156 ns
+after the edge at which it sampled the calendar that stops the channel, and XOFF can only be judged
+at the pins with that allowance. This follows from the sizes above and has not been measured.
 
 Every crossing is bounded by set_max_delay -ignore_clock_latency of one core period, with false paths
 for hold. dn_clk has no crossing. No combinational path leaves a partition and returns to it in the
