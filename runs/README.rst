@@ -56,6 +56,8 @@ port-22  port-21 (40b1277), clean checkout,            routed (final-port), whol
          make signoff                                  sign-off FAIL (sdc)
 port-23  release 1.2 (2b0947b), clean checkout,        routed (final-port), whole    +48.8     0          +10.9 (func)           not read  0 (router)  10,580 (63%)
          port-22's layout again                        sign-off and release PASS
+port-24  release 1.3 (7cd2e1b), reset bridges and      routed (final-port), whole    +31.9     0          +14.2 (func)           not read  0 (router)  10,659 (64%)
+         answer flops, clean checkout                  sign-off PASS
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -131,6 +133,8 @@ top-28  release 1.2 (2b0947b), clean checkout,        GDS; whole sign-off and   
         port-23's views, 8 threads                    release PASS
 top-29  port-22's views, hold 15 ps and 3 ps more     GDS; sign-off slack and       +83.7     0          +12.7      not read    0           6,272
         at the memory clock pins (bdc7857)            electrical only
+top-30  release 1.3 (7cd2e1b), clean checkout,        GDS; whole sign-off PASS      +75.3     0          +13.9      not read    0           6,402
+        port-24's views, ingress drop state
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -142,7 +146,8 @@ round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and
 "Release 1.0" covers port-12 and top-16, and "Release 1.1" covers port-13 to port-16 and top-17
 to top-20. "Hold cell recovery" covers port-17 to port-22, top-21 to top-27 and top-29, "Release 1.2"
 covers port-23 and top-28, and "Hold cells of release 1.1 by the check that they serve" and "Hold
-cells of release 1.2 by the check that they serve" classify the releases' hold cells.
+cells of release 1.2 by the check that they serve" classify the releases' hold cells. "Release
+1.3" covers port-24 and top-30.
 
 Runs of the testbench
 =====================
