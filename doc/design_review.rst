@@ -487,7 +487,36 @@ An entry names only what its run checks, and says what was not run or not read.
        200.0 um2, 0.4 um2 over 1.1's: the 18 ps functional hold margin of its routed repair, which
        took the top's hold at FF to +12.7 ps, added delay cells. Commit ``bdc7857`` gives the extra
        hold to the memory inputs alone, and its run top-29 read 126.7 um2 with the same setup and
-       hold in the sign-off's slack and electrical checks. Open until a release passes with it.
+       hold in the sign-off's slack and electrical checks. Release 1.3 (``7cd2e1b``, run record
+       "Release 1.3") runs it with a new layout of both levels: the top's hold cells take 186.1 um2
+       and the partition's 163.8 um2, so the case is closed.
+   * - R4-3
+     - With a link clock held low from power-up, each reset handshake between core_clk and that clock
+       took a register of the link side that had never been clocked as an answer. The TX FIFO's write
+       side could run against a read side that was never reset (the status bits at 1, bursts picked,
+       a_no_overflow firing), the record of open packets kept its power-up value and the link closed
+       channels it had never opened, and the XOFF crossing could take a calendar that was never sent.
+     - serious
+     - Fixed in the RTL (``18fba49``). Reset bridges carry the write side's reset, the core reset and
+       the XOFF crossing's core side reset into the link clocks and keep them while the clock is
+       stopped, and the write side runs on an answer that the bridge clears. A core reset now clears
+       the record of open packets with the clock stopped too, which the core reset's known limit
+       covers (specification, Resets).
+     - Closed by the reset bench's late clock runs: 48 of 128 fail on the RTL of ``5e4f5df`` and all
+       pass on ``18fba49``, and by the whole sign-off of ``7cd2e1b`` (run record "Release 1.3").
+       Not shown failing: the check that each channel left open by a core reset through a stopped
+       clock starts its next packet with SOP 1, since every fault found that reaches it first sends
+       closing bursts, which an earlier check fails.
+   * - R4-4
+     - A packet dropped at its start cell kept the queue's drop state past its end cell, so a later
+       cell with cell_sop 0 on that queue was dropped with no count, against the interface's rule that
+       every dropped cell is counted.
+     - moderate
+     - Fixed in the RTL (``a938ce4``): the drop state of a packet dropped at its start ends with its end
+       cell, and a cut packet's rest is still dropped without a count until the next start cell. The
+       reference model has the same mend.
+     - Closed by the registers run's first case: DROP_RESET reads 1 on the RTL of ``5e4f5df`` and 4 on
+       ``a938ce4``, as the interface asks.
 
 Protocol model counterexamples
 ==============================
@@ -570,6 +599,14 @@ core reset, which kills both. The survivors left are the mutants of the table be
 new numbers: top 0 and 18 (17 before), and partition 11, 16, 18, 90, 100 (99 before) and 101 (100
 before). No mutant like top 29 is in the new draw.
 
+Release 1.3 changed the RTL of both levels again (the reset bridges and the ingress drop state). In
+the whole sign-off of ``7cd2e1b`` the check catches 27 of 30 and 20 of 20 at the top and 26 of 30 and
+18 of 20 at the partition. The survivors are top 0, 18 and 19 and partition 6, 13, 18, 21, 90 and 99.
+Seven are mutants of the table under new numbers. Two are new: partition 6 clocks the TX FIFO's
+answer flop on the inverted clock, and top 18 holds link 3's read-side hold input of the link output
+at 0, the mutant that 64ab3dd had killed as top 17 and that survives again. No case was written for
+either, and the table gives our reasons.
+
 The sign-off simulates each mutant in the RTL as Yosys writes it, without assertions, and the
 testbench does not reach inside the design. An assertion on a gated clock, such as one that would
 fail partition 11's always-open gate, can therefore not catch a mutant there, and none was written.
@@ -605,7 +642,7 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
        cycle the walker still offers the channel its window, or steals it for another channel, or the
        data read of its last pop reaches the channel, so the enable is already high.
      -
-   * - top 17 (18 in release 1.1)
+   * - top 17 (18 in release 1.1, 19 in release 1.3)
      - the settings clock gate of channel 8 of partition 1 runs on the inverted clock
      - none. QUANTUM, LIMIT and CHANNEL_MAP of that channel then load half a cycle early, in the cycle
        of the write. The ports bound the moment a register write takes effect only by its handshake and
@@ -634,18 +671,18 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
        and the write pointer then stands on the oldest line. The mutant overwrites it, and link 2
        sends a control word with a bad CRC24 and then bursts that match no packet.
      - link_reset
-   * - partition 11
+   * - partition 11 (13 in release 1.3)
      - the state clock gate of channel 13 is always open
      - none. In a cycle without an event every register of the group loads its own value, since a
        channel with no committed cells always has a deficit of 0.
      -
-   * - partition 16
+   * - partition 16 (18 in release 1.3)
      - the builder never keeps its 3 words back near a control word
      - none found. The specification's depth of 19.25 lines counts the margin as 0.75 line, and the
        FIFO's 20 lines leave another 0.75 line, which we expect to absorb the same 3 words when the
        margin is missing. This is not proved.
      -
-   * - partition 18
+   * - partition 18 (21 in release 1.3)
      - the refill arbiter passes over channel 11 while any lower channel asks
      - none. Channel 11's refills come later in a round, and the specification sets no order of
        refills. Its positive deficit holds back the next replenishment, so its share is unchanged.
@@ -655,12 +692,25 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
      - none. Replenishments are then also decided with no channel backlogged, which can give a channel
        that becomes backlogged its quantum one cycle earlier. The specification does not fix that cycle.
      -
-   * - partition 100 (101 in release 1.1)
+   * - partition 100 (101 in release 1.1, 99 in release 1.3)
      - channel 36 sets its tip as known on every window but walker 1's
      - none. The first event of a channel after reset is its first commit, which sets the tip in both
        versions, and the tip then stays known until the next reset. A pick, a refill, a bound walker
        and a queued cell all need a commit first, and the core reset that clears the tip clears
        them too. At the partition the mutant is in every partition.
+     -
+   * - partition 6 (release 1.3)
+     - the TX FIFO's answer flop read_alive runs on the inverted link clock
+     - none. The answer then rises half a link cycle earlier or later, after two clean edges of the
+       read side either way, and the write side sees it only through a two-flop synchronizer, whose
+       spread is larger. The ports bound when the link runs again only to within a few cycles.
+     -
+   * - top 18 (release 1.3)
+     - the link output of partition 3 never sees its read side held
+     - none. Since the reset bridges, every reset that holds the read side also resets the output,
+       through the core reset's bridge or the TX reset, except for the drain after a TX reset, in which
+       no line can be read. The cases of 64ab3dd killed it when a core reset reached the read side
+       alone, which no longer happens.
      -
 
 Reset tests
@@ -689,8 +739,8 @@ After a reset of the TX side the testbench keeps, for every link, the channels t
 open and the link output's record, and checks each line whole: the closing bursts must match their
 specified line, come lowest channel first for exactly the open channels, each followed by an idle
 line and ahead of any other line. A continuation on a channel that the record holds closed fails,
-and so does a start of packet on an open channel, except on a channel that a core reset with the link
-clock running left open, which is the core reset's known limit and is counted, not failed. The
+and so does a start of packet on an open channel, except on a channel that a core reset left open,
+which is the core reset's known limit and is counted, not failed. The
 reference model ends a packet with its closing burst, takes the rest of a broken packet with SOP set
 and an error end, and drops whatever a core reset leaves unfinished on the wire. The first closing
 burst after a TX reset must come within 60 idle lines, a bound of the testbench's own, since the
@@ -751,6 +801,11 @@ specification gives none.
      - The reset testbench's runs in the simulator from an unknown start, and in Verilator from zeros,
        from three random starts and from all ones. The top-level runs start with every reset asserted.
      - pass
+   * - a link clock held low from power-up, from random start states
+     - late_tx0 to late_tx3 and late_rx0 to late_rx3 (``make reset-late``, part of reset-bench): every
+       flop of eqm_top starts random, from 16 seeds for each clock, every reset is held 30 to 50 ns
+       from power-up, and the clock starts after traffic and register reads (R4-3)
+     - pass, 128 runs
    * - XOFF calendar handshake
      - all_resets: receive and core reset at each of 11 rx cycles of one calendar. xoff_sweep: receive
        reset at each of 12 rx cycles and core reset at each of 24 core cycles, each with one calendar

@@ -39,9 +39,9 @@ Clocks
 
 Inside the block, core_clk reaches every partition flop and SRAM clock pin within 600 ps of the core_clk
 pin, with at most 100 ps of skew across levels and 80 ps within one. The other clocks arrive within
-350 ps with 80 ps of skew. On the layouts of release 1.2 (port-23 and top-28, commit 2b0947b),
-``make checks`` read 539.4 ps of core_clk insertion at SS with 61.5 ps of skew across levels at FF,
-and at most 305.0 ps (dn_clk at SS) and 22.5 ps of skew (cfg_clk at FF) for the other clocks.
+350 ps with 80 ps of skew. On the layouts of release 1.3 (port-24 and top-30, commit 7cd2e1b),
+``make checks`` read 561.0 ps of core_clk insertion at SS with 51.3 ps of skew across levels at FF,
+and at most 314.8 ps (dn_clk at SS) and 13.0 ps of skew (ilk_tx_clk at SS) for the other clocks.
 
 The exact insertion at each clock pin is in the timing views, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of that pin at each corner. The views are written with no source
@@ -277,9 +277,9 @@ abstract itself. Each file is listed in build/handoff/MANIFEST.txt with the targ
 size, its SHA-256 and its source, under the commit of the working tree and a note of every tracked
 file that differs from it.
 
-Release 1.2 is commit ``2b0947b``. Its hand-off was written by ``make handoff`` on the build of its
-whole sign-off, and the release note lists the files and which of them differ from release 1.1's
-(commit ``13378b0``, manifest runs/release_1.1_manifest.txt).
+Release 1.3 is commit ``7cd2e1b``. Its hand-off was written by ``make handoff`` on the build of its
+whole sign-off (manifest runs/release_1.3_manifest.txt), and the release note lists which files
+differ from release 1.2's (commit ``2b0947b``, manifest runs/release_1.2_manifest.txt).
 
 .. list-table::
    :header-rows: 1

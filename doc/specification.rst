@@ -730,7 +730,12 @@ edge, the project's simulator releases on the fourth edge and Verilator on the t
 assert on the second. Every flop after a synchronizer
 has a synchronous reset, because ASAP7's scan flops have none. In test_mode the synchronizer's output
 is taken from the raw reset port, so that scan capture controls the resets. The DFFASRHQNx1 flops are
-the only flops outside the scan chains.
+the only flops outside the scan chains. The reset bridges of each partition (under Each reset alone)
+are the same flops, cleared by a registered reset of core_clk in place of a raw reset. Their output
+asserts without a clock and clears the record of open packets and the receive side directly, so
+those registers can enter reset one link edge apart. The TX FIFO's read side takes it through a
+register, so that every read flop enters reset on the same edge. The bridges have no test-mode
+override.
 
 core_rst_n is synchronized once at the top. Two sets of registers after the synchronizer are loaded on
 the same edge: the one that resets the top's own logic (and eqm_config's core end) and one register per
@@ -812,8 +817,8 @@ receiver cannot place.
 
 After each reset of the TX side, the output closes every channel that is open in the record before it
 sends any line from the FIFO. After a core reset the record is empty, so only a TX reset without a
-core reset leads to closing bursts. A closing burst is one line followed by an idle line, so that it fills the
-four word slots of the shortest burst:
+core reset leads to closing bursts. A closing burst is one line followed by an idle line, so that it
+fills the four word slots of the shortest burst:
 
 .. list-table::
    :header-rows: 1
@@ -1782,6 +1787,11 @@ synchronizers' test-mode override is a kit gate of its own (both from placed tim
 had merged the override into the gates behind it), a cut cell that carries cell_eop ends its packet
 normally (R3-5), and the TX FIFO's link side is reset after a core reset that its stopped clock missed
 (R3-2).
+
+Release 1.3 changed the RTL for two failing tests, each named in its commit:
+reset bridges bring a link side up from any power-up state when its clock starts late (R4-3,
+``18fba49``), and a packet dropped at its start ends its drop state with its end cell (R4-4,
+``a938ce4``).
 
 The partition is 58,797 cells after synthesis and 74,616 placed, with 11,181.8 um2 of cells in a die
 of 131.922 x 131.760 um (core 129.762 x 129.6 um), 58.1% of the core by the rule under Partition
