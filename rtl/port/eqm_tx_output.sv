@@ -267,9 +267,11 @@ module eqm_tx_output (
     burst_channel <= channel_next;
   end
 
-  // Closing after each reset of the TX side, until no packet is open
+  // Closing after each reset of the TX side, until no packet is open. Only rst starts it, because the
+  // FIFO's read side can enter its reset up to two edges before the link side does, and a closing
+  // burst sent then would come ahead of the link side's idle lines.
   always_ff @(posedge clk) begin
-    if (rst || read_hold) begin
+    if (rst) begin
       closing <= 1'b1;
     end else if (open_next == '0) begin
       closing <= 1'b0;
