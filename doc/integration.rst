@@ -105,7 +105,8 @@ and nothing is picked for link N, while its queues keep their cells. When it sta
 first two edges are undefined, then the link sends idle lines, no closing burst, and from about 7
 link cycles and 7 core cycles after the first edge the bursts picked for it. Until ilk_rx_clkN has
 run, every channel of link N is XOFF, and when it starts, a calendar is taken from the 5th to 7th edge
-on (the interface's XOFF input), so the receive layer must send its calendar after the start.
+on (4th to 7th after a core reset met with the clock stopped, as the interface's XOFF input gives), so
+the receive layer must send its calendar after the start.
 
 A core reset loses every stored cell. A link's TX reset loses the bursts in that link's FIFO. After
 it the link closes every packet open at the receiver with a short burst that carries an error end of

@@ -305,15 +305,25 @@ is taken or ignored as the synchronizers resolve. Edges are rising edges of ilk_
      - Edge
      - Source
    * - the rise of ilk_rx_rst_nN, clock running
-     - 6 to 8
+     - 5 to 8
      - reset bench, run alone: first taken at 6 on every link, and every calendar from the 8th taken
    * - the rise of core_rst_n, clock running
-     - 6 to 8
+     - 5 to 8
      - reset bench, run alone: first taken at 7. The 8 is derived from the RTL.
-   * - the first edge of ilk_rx_clkN after it was stopped through either reset, or has not run
+   * - the first edge of ilk_rx_clkN after it was stopped through a core reset, with no receive
+       reset
+     - 4 to 7
+     - derived from the RTL, not measured
+   * - the first edge of ilk_rx_clkN after it was stopped through a receive reset, or has not run
        since power-up
      - 5 to 7
      - derived from the RTL, not measured
+
+The first two rows hold whether the reset synchronizer releases on the third or the fourth edge
+(specification, Resets). The reset bench's figures come from the project's simulator, which releases
+on the fourth, so a calendar at the 5th edge can be taken where the release comes on the third. After
+a core reset met with the clock stopped, the receive side is open from the 4th edge when the core has
+already dropped its hold on that side before the 2nd edge sampled it.
 
 Pass-through
 ------------

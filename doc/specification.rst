@@ -934,8 +934,8 @@ and we round every domain up to eight cycles of its own clock, so that one rule 
      - Minimum low time
    * - core_rst_n
      - 2 core cycles for the synchronizer and 2 for the registered copies into the partitions. Each
-       link domain sees the partition's core reset through a plain two-flop synchronizer, so it must span
-       two link clock edges (5.2 ns, 4.7 core cycles). The AXI side needs one cfg_clk cycle. Rounded up.
+       link domain sees the partition's core reset through a reset bridge, which clears without a
+       clock edge, so no link clock sets a length. The AXI side needs one cfg_clk cycle. Rounded up.
      - 8 core_clk cycles (8.9 ns)
    * - cfg_rst_n
      - 2 cfg cycles for the synchronizer and 1 core cycle for the core ends of the toggle pairs,
