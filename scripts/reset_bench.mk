@@ -2,7 +2,7 @@
 # runs of either bench on another RTL tree
 
 RESET_BENCH := $(BUILD)/reset_bench
-RESET_RUNS := alone minimum xoff_sweep tx_sweep register_sweep closing_sweep
+RESET_RUNS := alone minimum xoff_sweep tx_sweep register_sweep closing_sweep tx_reset_order
 RESET_BENCH_FILES := tb/eqm_model_pkg.sv tb/eqm_stim_pkg.sv tb/reset/eqm_reset_tb.sv
 # make reset-bench RESET_RTL=DIR runs the bench on the RTL tree in DIR
 RESET_RTL ?= rtl
@@ -69,8 +69,9 @@ $(RESET_LATE)/%.verdict:
 	    echo pass > $@; else echo FAIL > $@; fi
 
 # The self-test's cases run in bench-selftest's loop, with the patched RTL copy in the build folder.
-# The tx_reset cases each break one rule of the link output after a TX reset.
+# The tx_reset and tx_reset_order cases each break one rule of the link output after a TX reset.
 RESET_SELFTEST_CASES := reset:reset_xoff_request_kept:xoff_sweep:BENCH.FAIL \
+    reset:closing_on_read_hold:tx_reset_order:before.the.link.side.has.left.its.reset \
     main:closing_highest_first:tx_reset:before.the.one.on.channel \
     main:closing_no_gap:tx_reset:not.followed.by.an.idle.line \
     main:closing_end_crc:tx_reset:has.CRC24 \
