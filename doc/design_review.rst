@@ -517,6 +517,23 @@ An entry names only what its run checks, and says what was not run or not read.
        reference model has the same mend.
      - Closed by the registers run's first case: DROP_RESET reads 1 on the RTL of ``5e4f5df`` and 4 on
        ``a938ce4``, as the interface asks.
+   * - R4-5
+     - A TX reset could send one closing burst before the link side's reset had sent its idle lines.
+       The FIFO's read side enters its reset through the write side's bridge, which clears without a
+       clock edge, and the closing state started on that reset as well as on the link side's own,
+       which comes through its synchronizer up to two link edges later. With the clock running it
+       happened at about a third of the core phases for a reset just after a link edge, and on every
+       restart of a clock stopped through a TX reset with a channel open.
+     - moderate
+     - Fixed in the RTL (``15697b8``): only the link side's own reset starts the closing state. The
+       read side's reset still holds the output idle.
+     - Closed by the reset bench's run tx_reset_order and the link monitor's rule that no closing
+       burst comes before the 4th link edge after the TX reset ends. On the RTL of ``830bc29`` 16 of
+       56 edge trials (core phases 10 to 13 of 14 on every link), 12 of 12 stopped clock trials and 1
+       of 8 overlap trials fail, and all pass on ``15697b8``. The reset bench's self-test runs the
+       old line as tests/cases/closing_on_read_hold.patch. The whole sign-off of ``3ae9854`` passed
+       at both levels with two own checks failing (run record "Closing order: whole sign-off of
+       3ae9854"), so no release holds the repair yet.
 
 Protocol model counterexamples
 ==============================
@@ -708,9 +725,11 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
    * - top 18 (release 1.3)
      - the link output of partition 3 never sees its read side held
      - none. Since the reset bridges, every reset that holds the read side also resets the output,
-       through the core reset's bridge or the TX reset, except for the drain after a TX reset, in which
-       no line can be read. The cases of 64ab3dd killed it when a core reset reached the read side
-       alone, which no longer happens.
+       through the core reset's bridge or the TX reset, at most two link edges later, except for the
+       drain after a TX reset. No line can be read while the read side is held, and since ``15697b8``
+       the hold starts no closing, so the held line that the mutant keeps is cleared by the output's
+       reset before anything else is sent. The cases of 64ab3dd killed it when a core reset reached
+       the read side alone, which no longer happens.
      -
 
 Reset tests
@@ -719,12 +738,12 @@ Reset tests
 The requirements ask for each reset alone in mid-traffic, an access in the first cycle after each reset
 ends, each reset at its minimum length alone and together from a random start state, and resets in
 each cycle of a transfer between clocks. The top-level testbench covers part of this. A reset
-testbench of eqm_top (eqm_reset_tb) covers the rest in five runs of its own: alone, minimum,
-xoff_sweep, tx_sweep and register_sweep. It watches the top's ports only and reuses the testbench's
+testbench of eqm_top (eqm_reset_tb) covers the rest in seven runs of its own: alone, minimum,
+xoff_sweep, tx_sweep, register_sweep, closing_sweep and tx_reset_order. It watches the top's ports only and reuses the testbench's
 model and stimulus packages, so every cell, burst and register value is checked as in the top-level
 runs. Every run starts with the clocks running and no reset asserted, so that the block works from
 its power-up state (unknown in the simulator, zeros or random values in Verilator), and then asserts
-every reset at once for exactly its minimum length. ``make reset-bench`` runs all five with the
+every reset at once for exactly its minimum length. ``make reset-bench`` runs all seven with the
 simulator, and ``make reset-bench-selftest`` shows that xoff_sweep fails on a copy of the RTL whose
 XOFF crossing keeps its request toggle through a receive reset.
 
@@ -815,6 +834,12 @@ specification gives none.
      - tx_sweep: TX and core reset at each of 40 core cycles after a one-cell packet's end cell.
        The packet went out whole in some trials and was lost in others (figures below), and the
        queue's next packet always went out whole.
+     - pass
+   * - order of the link output after a TX reset
+     - tx_reset_order: a TX reset 5 ps after a link edge at each of 14 core phases on each link with
+       a burst on the wire, 12 resets met with the link clock stopped, 4 core resets and 4 second TX
+       resets overlapping one. No closing burst may come before the 4th link edge after the reset
+       ends (R4-5).
      - pass
    * - TX FIFO reset level
      - tx_sweep only: a TX reset from 0 to 31 core cycles after a core reset, and a core reset as long

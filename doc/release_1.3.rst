@@ -156,6 +156,20 @@ files of both levels are the same, and the 20 files made from the layouts differ
 netlists, the SPEF and timing views of both levels at each corner, the scan chain reports and the
 hold-buffer reports). No file was added or left out.
 
+Found after the release
+=======================
+
+* A TX reset can send one closing burst before the link side's idle lines (review case R4-5): with
+  the link clock running when the reset falls just after a link edge at about a third of the core
+  clock's phases, and on every restart of a link clock that was stopped through a TX reset with a
+  channel open. The receiver then sees the burst on the wire cut, one closing burst, and only then
+  the idle lines of the link side's reset. The RTL on main (``15697b8``) repairs it, and the reset bench's
+  run tx_reset_order shows it. No release holds the repair yet.
+* The interface's table of XOFF calendar edges gave 5 to 7 after a receive clock stopped through a
+  core reset, where a calendar at the 4th edge can be taken, and 6 to 8 with the clock running,
+  where a synchronizer that releases on the third edge takes one at the 5th. The interface on main
+  gives the corrected ranges.
+
 Known limits
 ============
 

@@ -816,7 +816,10 @@ the reset then discards, and the closing burst on such a channel would be a cont
 receiver cannot place.
 
 After each reset of the TX side, the output closes every channel that is open in the record before it
-sends any line from the FIFO. After a core reset the record is empty, so only a TX reset without a
+sends any line from the FIFO. Only the link side's own reset (tx_side_rst) starts the closings, which
+go out once it ends. The FIFO's read side can enter its reset up to two link edges before it, through
+the write side's bridge, and the output then sends idle lines but no closing burst, so the receiver
+always sees the link side's idle lines first. After a core reset the record is empty, so only a TX reset without a
 core reset leads to closing bursts. A closing burst is one line followed by an idle line, so that it
 fills the four word slots of the shortest burst:
 
@@ -1792,6 +1795,9 @@ Release 1.3 changed the RTL for two failing tests, each named in its commit:
 reset bridges bring a link side up from any power-up state when its clock starts late (R4-3,
 ``18fba49``), and a packet dropped at its start ends its drop state with its end cell (R4-4,
 ``a938ce4``).
+Release 1.4 changed the partition's RTL for one failing test: only the link side's own reset starts
+the link output's closing state, so no closing burst comes before the link side's idle lines (R4-5,
+``15697b8``).
 
 The partition is 58,797 cells after synthesis and 74,616 placed, with 11,181.8 um2 of cells in a die
 of 131.922 x 131.760 um (core 129.762 x 129.6 um), 58.1% of the core by the rule under Partition

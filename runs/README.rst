@@ -58,6 +58,8 @@ port-23  release 1.2 (2b0947b), clean checkout,        routed (final-port), whol
          port-22's layout again                        sign-off and release PASS
 port-24  release 1.3 (7cd2e1b), reset bridges and      routed (final-port), whole    +31.9     0          +14.2 (func)           not read  0 (router)  10,659 (64%)
          answer flops, clean checkout                  sign-off PASS
+port-25  3ae9854, closing state on the link side's     routed (final-port), whole    +45.4     0          +14.0 (func)           not read  0 (router)  10,625 (64%)
+         reset alone, clean checkout                   sign-off PASS, views off
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -135,6 +137,8 @@ top-29  port-22's views, hold 15 ps and 3 ps more     GDS; sign-off slack and   
         at the memory clock pins (bdc7857)            electrical only
 top-30  release 1.3 (7cd2e1b), clean checkout,        GDS; whole sign-off PASS      +75.3     0          +13.9      not read    0           6,402
         port-24's views, ingress drop state
+top-31  3ae9854, clean checkout, port-25's views      GDS; whole sign-off PASS,     +66.4     0          +5.9       not read    0           6,378
+                                                      own clock check FAIL
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -147,7 +151,8 @@ round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and
 to top-20. "Hold cell recovery" covers port-17 to port-22, top-21 to top-27 and top-29, "Release 1.2"
 covers port-23 and top-28, and "Hold cells of release 1.1 by the check that they serve" and "Hold
 cells of release 1.2 by the check that they serve" classify the releases' hold cells. "Release
-1.3" covers port-24 and top-30.
+1.3" covers port-24 and top-30, and "Closing order: whole sign-off of 3ae9854" covers port-25 and
+top-31.
 
 Runs of the testbench
 =====================
