@@ -55,9 +55,11 @@ u_data_bank4's data input, whose clock arrives late on its branch of three repea
 
 The partition's views check finds the setup arcs of 14 xoff_calendar bits and of reg_valid 5.5 to
 7.2 ps below flat timing, the same at every corner (tolerance 5 ps). In release 1.3 the worst
-setup arcs were 4.1 ps off (xoff_calendar[34]) and 4.0 ps (scan_in[13]). The cause was not found:
-an offset that does not scale from SS to FF points at the clock side of the arc rather than its
-data path, but neither side was read in this run.
+setup arcs were 4.1 ps off (xoff_calendar[34]) and 4.0 ps (scan_in[13]). All 30 are at the table's
+second point, an input transition of 80 ps, and at the first point, 0 ps, the view and flat timing
+agree to 0.01 ps (xoff_calendar[56] at SS: 124.08 ps both, then 132.59 ps in the view against
+139.75 ps flat). The view so takes less from a slow input edge than flat timing does on these pins.
+Why that grew with this layout was not found, and the paths from these pins were not read.
 
 Figures
 -------
