@@ -201,16 +201,20 @@ dict for {memory pins} $memories {
     puts "eqm_top post-CTS: [$memory getName] clock wire has $repeaters repeaters"
 }
 
-# Memories early at FF
+# Memories early
 # The memory branches are aimed at the registers' mean at SS. Their RVT buffers gain more from SS
 # to FF than the registers' branches and far more than the partitions' SLVT trees, so at FF the
 # earliest memories came up to 35 ps before the earliest register and set the skew across levels
 # (u_data_bank2.u_macro at 236.9 ps and u_port3's last flop at 334.2 ps, run top-16). A memory
 # that arrives more than fast_lead before the registers' mean at FF gets SLVT buffers at its clock
 # pins, one at a time, as long as it stays within slow_lag after their mean at SS.
-# With every branch built of BUFx16f no memory needed one in run top-19, so the step only guards.
+# With every branch built of BUFx16f no memory needed one in run top-19. A memory more than
+# slow_lead before the registers' mean at SS gets them too: in run top-31 the best branch of
+# u_data_bank7 came 57 ps before the mean at SS but only 18.8 ps before it at FF, and the top's
+# core_clk skew at SS reached 92.8 ps against 80 ps.
 set fast_lead 20.0
 set slow_lag 10.0
+set slow_lead 30.0
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 
 proc corner_arrival {iterm corner} {
@@ -237,7 +241,8 @@ dict for {memory pins} $memories {
     set name [string map {. _} [$memory getName]]
     set tail [$block findInst clkbuf_memory_$name]
     set added 0
-    while {$added < 3 && [corner_arrival [lindex $pins 0] fast] < $fast_mean - $fast_lead} {
+    while {$added < 3 && ([corner_arrival [lindex $pins 0] fast] < $fast_mean - $fast_lead
+            || [corner_arrival [lindex $pins 0] slow] < $slow_mean - $slow_lead)} {
         incr added
         set feed [[lindex $pins 0] getNet]
         set buffer [odb::dbInst_create $block $delay_master clkbuf_memory_delay${added}_$name]
