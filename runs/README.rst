@@ -139,6 +139,9 @@ top-30  release 1.3 (7cd2e1b), clean checkout,        GDS; whole sign-off PASS  
         port-24's views, ingress drop state
 top-31  3ae9854, clean checkout, port-25's views      GDS; whole sign-off PASS,     +66.4     0          +5.9       not read    0           6,378
                                                       own clock check FAIL
+top-32  as top-31, delay buffers for memories early   GDS; sign-off slack,          +64.0     0          +4.9       not read    0           6,381
+        at SS (cfbc0d8), 8 threads                    clocks, electrical and own
+                                                      clock and flat checks only
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -151,8 +154,8 @@ round 1" covers port-10 and top-13, "Closure round 2" covers port-11, top-14 and
 to top-20. "Hold cell recovery" covers port-17 to port-22, top-21 to top-27 and top-29, "Release 1.2"
 covers port-23 and top-28, and "Hold cells of release 1.1 by the check that they serve" and "Hold
 cells of release 1.2 by the check that they serve" classify the releases' hold cells. "Release
-1.3" covers port-24 and top-30, and "Closing order: whole sign-off of 3ae9854" covers port-25 and
-top-31.
+1.3" covers port-24 and top-30, and "Closing order: whole sign-off of 3ae9854" covers port-25,
+top-31 and top-32.
 
 Runs of the testbench
 =====================

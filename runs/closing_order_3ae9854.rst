@@ -111,9 +111,33 @@ Verdict lines
     reset-bench: tx_reset_order pass in 6.1 s
     reset-bench: 128 late clock runs, 0 failed, in 141.5 s
 
+Top-32: memory delay buffers at SS
+----------------------------------
+
+The post-CTS step now also gives a memory more than 30 ps before the registers' mean at SS its
+delay buffers (``cfbc0d8``). Run top-32 is ``3ae9854`` with that change, on port-25's views, from
+placement at 8 threads, and ran the sign-off's parasitics, slack, electrical and clocks checks and
+``make check-clocks``, ``check-flat`` and ``check-cells``, all passing. u_data_bank7 and
+u_data_bank6 took one delay buffer each, at 528.2 and 543.9 ps at SS on placement parasitics.
+
+=================================  ==================  ==================
+Figure                             top-31              top-32
+=================================  ==================  ==================
+core_clk skew in the top, SS       92.8 ps (FAIL)      62.0 ps
+core_clk skew in the top, TT, FF   78.4, 67.6 ps       61.3, 65.8 ps
+core_clk skew across levels, SS    92.8 ps             85.8 ps
+earliest top core_clk pin at SS    496.1 ps (bank 7)   526.6 ps (bank 0)
+top setup at SS, hold at FF        +66.4, +5.9 ps      +64.0, +4.9 ps
+top hold cells                     157.2 um2           160.5 um2
+top placed cells, cell area        52,285, 6,378.3     52,304, 6,380.9
+=================================  ==================  ==================
+
+The latest pin is still u_data_bank1's at 588.6 ps, and the top's hold at FF is set by u_data_bank4's
+data inputs in both runs. The partition, and so its views check, is the same as in port-25.
+
 Not done
 --------
 
-No release was cut, and the release runs and the hand-off were not completed. No layout change was
-tried for either failure in this record. runs/signoff.csv is the record that ``--record`` wrote in
+No release was cut, and the release runs and the hand-off were not completed. No whole sign-off
+has run with ``cfbc0d8``, and no change was tried for the views check. runs/signoff.csv is the record that ``--record`` wrote in
 this run.
