@@ -45,6 +45,9 @@ export SCAN_CHAINS = core_clk:0-14 ilk_tx_clk,ilk_rx_clk:15
 export SCAN_MAX_LENGTH = 1000
 export SCAN_SYNC_FIRST = *.meta[[]* *.meta$$*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Input port buffers go to their pins before the placement's repair, and stay there once legal
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/eqm_port_input_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/eqm_port_input_fix.tcl
 
 # Clock tree and repair
 # SLVT tree buffers keep the partition's own core_clk insertion near 240 ps at SS, which leaves
