@@ -60,6 +60,11 @@ port-24  release 1.3 (7cd2e1b), reset bridges and      routed (final-port), whol
          answer flops, clean checkout                  sign-off PASS
 port-25  3ae9854, closing state on the link side's     routed (final-port), whole    +45.4     0          +14.0 (func)           not read  0 (router)  10,625 (64%)
          reset alone, clean checkout                   sign-off PASS, views off
+port-26  as port-25, input port buffers at their pins  routed (final-port), views    +27.8     0          +13.2 (func)           not read  0 (router)  10,615 (63%)
+         (working copy of 6abacd8 on 95a8264)          check passed; the flow's
+                                                       final report's figures
+port-27  6abacd8, clean checkout, 8 threads            routed (final-port), whole    +24.0     0          +12.9 (func)           not read  0 (router)  10,616 (63%)
+                                                       sign-off PASS
 =======  ============================================  ============================  ========  =========  =====================  ========  ==========  ================
 
 Port-1 is the first placement, at 64 channels, from which the channel count of 40 was chosen.
@@ -142,6 +147,8 @@ top-31  3ae9854, clean checkout, port-25's views      GDS; whole sign-off PASS, 
 top-32  as top-31, delay buffers for memories early   GDS; sign-off slack,          +64.0     0          +4.9       not read    0           6,381
         at SS (cfbc0d8), 8 threads                    clocks, electrical and own
                                                       clock and flat checks only
+top-33  6abacd8, clean checkout, port-27's views,     GDS; whole sign-off PASS      +72.0     0          +12.7      not read    0           6,341
+        8 threads
 ======  ============================================  ============================  ========  =========  =========  ==========  ==========  ==========
 
 The records: "Top floorplan from the partition's outline" gives the die's derivation, "Read trees
@@ -155,7 +162,7 @@ to top-20. "Hold cell recovery" covers port-17 to port-22, top-21 to top-27 and 
 covers port-23 and top-28, and "Hold cells of release 1.1 by the check that they serve" and "Hold
 cells of release 1.2 by the check that they serve" classify the releases' hold cells. "Release
 1.3" covers port-24 and top-30, and "Closing order: whole sign-off of 3ae9854" covers port-25,
-top-31 and top-32.
+top-31 and top-32, and "Release 1.4" covers port-26, port-27 and top-33.
 
 Runs of the testbench
 =====================
