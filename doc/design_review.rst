@@ -531,9 +531,8 @@ An entry names only what its run checks, and says what was not run or not read.
        burst comes before the 4th link edge after the TX reset ends. On the RTL of ``830bc29`` 16 of
        56 edge trials (core phases 10 to 13 of 14 on every link), 12 of 12 stopped clock trials and 1
        of 8 overlap trials fail, and all pass on ``15697b8``. The reset bench's self-test runs the
-       old line as tests/cases/closing_on_read_hold.patch. The whole sign-off of ``3ae9854`` passed
-       at both levels with two own checks failing (run record "Closing order: whole sign-off of
-       3ae9854"), so no release holds the repair yet.
+       old line as tests/cases/closing_on_read_hold.patch. Release 1.4 (``6abacd8``) holds the
+       repair and passed the whole sign-off with every own check (run record "Release 1.4").
 
 Protocol model counterexamples
 ==============================

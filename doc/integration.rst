@@ -39,9 +39,9 @@ Clocks
 
 Inside the block, core_clk reaches every partition flop and SRAM clock pin within 600 ps of the core_clk
 pin, with at most 100 ps of skew across levels and 80 ps within one. The other clocks arrive within
-350 ps with 80 ps of skew. On the layouts of release 1.3 (port-24 and top-30, commit 7cd2e1b),
-``make checks`` read 561.0 ps of core_clk insertion at SS with 51.3 ps of skew across levels at FF,
-and at most 314.8 ps (dn_clk at SS) and 13.0 ps of skew (ilk_tx_clk at SS) for the other clocks.
+350 ps with 80 ps of skew. On the layouts of release 1.4 (port-27 and top-33, commit 6abacd8),
+``make checks`` read 571.0 ps of core_clk insertion at SS with 60.4 ps of skew across levels at FF,
+and at most 306.2 ps (dn_clk at SS) and 47.0 ps of skew (cfg_clk at SS) for the other clocks.
 
 The exact insertion at each clock pin is in the timing views, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of that pin at each corner. The views are written with no source
@@ -278,9 +278,9 @@ abstract itself. Each file is listed in build/handoff/MANIFEST.txt with the targ
 size, its SHA-256 and its source, under the commit of the working tree and a note of every tracked
 file that differs from it.
 
-Release 1.3 is commit ``7cd2e1b``. Its hand-off was written by ``make handoff`` on the build of its
-whole sign-off (manifest runs/release_1.3_manifest.txt), and the release note lists which files
-differ from release 1.2's (commit ``2b0947b``, manifest runs/release_1.2_manifest.txt).
+Release 1.4 is commit ``6abacd8``. Its hand-off was written by ``make handoff`` on the build of its
+whole sign-off (manifest runs/release_1.4_manifest.txt), and the release note lists which files
+differ from release 1.3's (commit ``7cd2e1b``, manifest runs/release_1.3_manifest.txt).
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +348,17 @@ points. The largest differences were 0.76 ps on a clock-to-output arc, 0.06 ps o
 setup (the rd_rdata inputs at 80 ps of slew, at every corner). The tolerance of 5 ps clears that with
 1.5 ps to spare, and it is below the top's hold margin at sign-off (+7.4 ps at FF, run top-15), so
 any view error that passes is smaller than that margin. On the build of the whole sign-off run at
-e4711bf every view passed again with 6,448 points. ``make check-views-selftest`` judges three
+e4711bf every view passed again with 6,448 points.
+
+The view models the slew of the wire behind an input pin more gently than flat timing does. With
+the input buffers placed towards their loads, pins drove up to 18.7 fF of wire, and on the build of
+``3ae9854`` 30 setup table points of the xoff_calendar bits and reg_valid were up to 7.2 ps below
+flat timing at 80 ps of slew, at every corner. Since ``6abacd8`` the flow puts each input's buffer
+at its pin and fixes it there, so a buffered input pin loads the chip with at most 1.15 fF (SS
+view). The scan_in pins feed their chains' first flops without a buffer and load up to 13.1 fF; the
+unused reg_wdata bits 12 to 31 and test_mode have no port buffer either. On the build of the whole
+sign-off run at ``6abacd8`` every view passed with 6,448 points, the largest setup difference being
+-3.66 ps (scan_in[9] at 80 ps of slew). ``make check-views-selftest`` judges three
 bad views at SS, and each must fail on its own arcs:
 
 .. list-table::

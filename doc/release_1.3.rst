@@ -164,7 +164,7 @@ Found after the release
   clock's phases, and on every restart of a link clock that was stopped through a TX reset with a
   channel open. The receiver then sees the burst on the wire cut, one closing burst, and only then
   the idle lines of the link side's reset. The RTL on main (``15697b8``) repairs it, and the reset bench's
-  run tx_reset_order shows it. No release holds the repair yet.
+  run tx_reset_order shows it. Release 1.4 holds the repair.
 * The interface's table of XOFF calendar edges gave 5 to 7 after a receive clock stopped through a
   core reset, where a calendar at the 4th edge can be taken, and 6 to 8 with the clock running,
   where a synchronizer that releases on the third edge takes one at the 5th. The interface on main
