@@ -9,7 +9,8 @@ BENCH_SELFTEST := $(BUILD)/bench_selftest
 BENCH_SELFTEST_CASES := \
     main:bench_refill_before_tail_read:pool:BENCH.FAIL \
     main:bench_link_read_after_free:protocol:a_link_read_not_free \
-    main:bench_link_write_late:protocol:a_read_after_link_write
+    main:bench_link_write_late:protocol:a_read_after_link_write \
+    main:pick_fixed_priority:drr:Rotating.pick.on.link.0
 
 .PHONY: bench-selftest
 bench-selftest:
