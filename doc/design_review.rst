@@ -623,6 +623,13 @@ answer flop on the inverted clock, and top 18 holds link 3's read-side hold inpu
 at 0, the mutant that 64ab3dd had killed as top 17 and that survives again. No case was written for
 either, and the table gives our reasons.
 
+Release 1.4 left the RTL of release 1.3 as it was but for one line of the link output, and its whole
+sign-off gave the same figures. Commit ``9ca226d`` added pick_rotation to the drr run (see the
+paragraph after the table). The sign-off's mutant check of it (``--only
+lock,design,bench,coverage,mutants`` at both levels) catches 27 of 30 and 20 of 20 at the top and 26
+of 30 and 19 of 20 at the partition: partition 90 is now caught, and the survivors are top 0, 18 and
+19 and partition 6, 13, 18, 21 and 99. Coverage is unchanged.
+
 The sign-off simulates each mutant in the RTL as Yosys writes it, without assertions, and the
 testbench does not reach inside the design. An assertion on a gated clock, such as one that would
 fail partition 11's always-open gate, can therefore not catch a mutant there, and none was written.
@@ -705,9 +712,14 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
      -
    * - partition 90
      - the scheduler counts a channel as backlogged at all times
-     - none. Replenishments are then also decided with no channel backlogged, which can give a channel
-       that becomes backlogged its quantum one cycle earlier. The specification does not fix that cycle.
-     -
+     - no case of its own. Replenishments are then also decided with no channel backlogged, every
+       other cycle, which can give a channel that becomes backlogged its quantum one cycle earlier.
+       The specification does not fix that cycle. Since the drr run begins with pick_rotation, the
+       mutant fails the exact DRR rounds on link 0: channel 9 sends 64 bytes to channel 10's 4, off
+       the 1:4 share. By our reading, not checked in a trace, the release there now falls on such a
+       cycle, so channel 9, out of XOFF a cycle before channel 10, takes its quantum alone, and the
+       kill rests on the parity of that cycle.
+     - drr
    * - partition 100 (101 in release 1.1, 99 in release 1.3)
      - channel 36 sets its tip as known on every window but walker 1's
      - none. The first event of a channel after reset is its first commit, which sets the tip in both
@@ -730,6 +742,21 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
        reset before anything else is sent. The cases of 64ab3dd killed it when a core reset reached
        the read side alone, which no longer happens.
      -
+
+A one-line fault outside the sign-off's draw passed every run of release 1.4: the rotating pick's
+register of the positions above the last winner (eqm_pick_arbiter, ``if (any)`` read as
+``if (!(any))``) loads only while no channel asks, so it stays at 0 and the pick always starts from
+channel 0. In every DRR case the deficit ends each channel's turn, so a fixed priority changes only
+the order of the bursts within a round and the shares stay within their bounds. The case pick_rotation, first in the drr run, fills
+eight channels of link 0 (1, 4, 5, 12, 20, 27, 33 and 39) with 24 one-cell packets each on a quantum
+of 4,095 in XOFF and releases them after one other channel, whose positive deficit holds off the
+replenishment until all eight have left XOFF (specification, Deficit round robin). While all eight
+are backlogged their burst counts on the wire must stay within 2 of each other. On the RTL they stay
+within 1, with no burst out of the rotating order (sign-off bench, drr run); the fault leaves the
+bound after 11 bursts, with one channel at 3 and another at 0. The bench self-test case
+pick_fixed_priority (``make bench-selftest``) applies the fault and must fail the drr run with this
+message. The same module serves the refill choice, where the fault changes only the order of
+refills, which the specification does not set (see partition 18 above).
 
 Reset tests
 ===========

@@ -195,3 +195,12 @@ Known limits
   first closing burst after a TX reset is its own; a_link_read_not_free does not
   see a cell freed and allocated again before the read; the scan simulations do not probe the lockup
   latches.
+
+Found after the release
+=======================
+
+* A fault of the pick arbiter that keeps its mask of the positions above the last winner at 0, so
+  that the pick always starts from channel 0, passes every run of this release's testbench: in every
+  DRR case the deficit ends each channel's turn, and a fixed priority changes only the order within a
+  round. The testbench on main (``9ca226d``) adds pick_rotation to the drr run, which fails on the
+  fault. The RTL is unchanged.

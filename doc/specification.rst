@@ -357,6 +357,11 @@ replenishment is always seen before the next one is decided. A channel whose cou
 falls to zero has its deficit set to zero. QUANTUM[c] at 0 therefore stops channel c once its deficit
 is used up, while the other channels go on.
 
+The XOFF mask takes a quarter of the channels each cycle, refreshing every bit within four cycles of
+a calendar or map change, so the channels that one calendar releases become backlogged over up to four
+consecutive cycles. A replenishment that lands in that time serves only the channels already released,
+and the others wait for the next one, after the first ones have used their deficits.
+
 A small quantum also limits a channel that is alone on its link. Its 256-byte burst is charged only
 when its walker finds the last cell, and the 256 / QUANTUM replenishments then follow at least two
 cycles apart before the next pick. The rates that the workload run measures with
