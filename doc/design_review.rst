@@ -627,8 +627,8 @@ Release 1.4 left the RTL of release 1.3 as it was but for one line of the link o
 sign-off gave the same figures. Commit ``9ca226d`` added pick_rotation to the drr run (see the
 paragraph after the table). The sign-off's mutant check of it (``--only
 lock,design,bench,coverage,mutants`` at both levels) catches 27 of 30 and 20 of 20 at the top and 26
-of 30 and 19 of 20 at the partition: partition 90 is now caught, and the survivors are top 0, 18 and
-19 and partition 6, 13, 18, 21 and 99. Coverage is unchanged.
+of 30 and 19 of 20 at the partition: partition 90 is caught, and the survivors are top 0, 18 and
+19 and partition 6, 13, 18, 21 and 99. Coverage is the same as at release 1.4.
 
 The sign-off simulates each mutant in the RTL as Yosys writes it, without assertions, and the
 testbench does not reach inside the design. An assertion on a gated clock, such as one that would
@@ -743,19 +743,19 @@ fail partition 11's always-open gate, can therefore not catch a mutant there, an
        the read side alone, which no longer happens.
      -
 
-A one-line fault outside the sign-off's draw passed every run of release 1.4: the rotating pick's
-register of the positions above the last winner (eqm_pick_arbiter, ``if (any)`` read as
-``if (!(any))``) loads only while no channel asks, so it stays at 0 and the pick always starts from
-channel 0. In every DRR case the deficit ends each channel's turn, so a fixed priority changes only
-the order of the bursts within a round and the shares stay within their bounds. The case pick_rotation, first in the drr run, fills
-eight channels of link 0 (1, 4, 5, 12, 20, 27, 33 and 39) with 24 one-cell packets each on a quantum
-of 4,095 in XOFF and releases them after one other channel, whose positive deficit holds off the
-replenishment until all eight have left XOFF (specification, Deficit round robin). While all eight
-are backlogged their burst counts on the wire must stay within 2 of each other. On the RTL they stay
-within 1, with no burst out of the rotating order (sign-off bench, drr run); the fault leaves the
-bound after 11 bursts, with one channel at 3 and another at 0. The bench self-test case
-pick_fixed_priority (``make bench-selftest``) applies the fault and must fail the drr run with this
-message. The same module serves the refill choice, where the fault changes only the order of
+A fault outside the sign-off's draw, the rotating pick's register of the positions above the last
+winner loading only while no channel asks (eqm_pick_arbiter, ``if (any)`` read as ``if (!(any))``),
+keeps that register at 0, so the pick always starts from channel 0. In every DRR case but
+pick_rotation the deficit ends each channel's turn, so a fixed priority changes only the order of the
+bursts within a round and the shares stay within their bounds. pick_rotation, first in the drr run,
+fills eight channels of link 0 (1, 4, 5, 12, 20, 27, 33 and 39) with 24 one-cell packets each on a
+quantum of 4,095 in XOFF and releases them after one other channel, whose positive deficit holds off
+the replenishment until all eight have left XOFF (specification, Deficit round robin). While all
+eight are backlogged their burst counts on the wire must stay within 2 of each other. On the RTL they
+stay within 1, with no burst out of the rotating order (sign-off bench of ``9ca226d``, drr run); the
+bench self-test case pick_fixed_priority (``make bench-selftest``) applies the fault and must fail
+the drr run with this message; in the simulator the fault leaves the bound after 11 bursts of the
+eight, with one channel at 3 and another at 0. The same module serves the refill choice, where the fault changes only the order of
 refills, which the specification does not set (see partition 18 above).
 
 Reset tests
